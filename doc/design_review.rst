@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported the faults they could show. The
+plan was fixed for every finding below. The last column names the bench run
+(``+test=NAME``) or flow run that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1. A 5-bit tone sends (5, 3) and is received at (4.75, 4.75). A square
+       clamp to +-5 keeps it, coset (1, 1) slices to the empty corner (5, 5),
+       and the re-slice finds no label. The same holds for (185, 185) at 15
+       bits.
+     - high
+     - Crosses clamp the coordinate with the smaller excess over
+       2^((b-1)/2) - 1 first (X on a tie), and the 3-bit constellation has its
+       own table.
+     - bench run ``constellations``: noisy points in the empty corners of the
+       5-, 7- and 15-bit crosses and around the 3-bit constellation, checked
+       against the model
+   * - R2. With every port enabled, ``rst_n`` pulses alone and the core's
+       enable copy returns to zero while the ring still says enabled. Or a
+       ring reset clears a hold register while the core samples it.
+     - medium
+     - Hold registers have no reset. After its reset the core fetches the
+       enable vector and keeps ``in_ready`` low until it arrives. During a ring
+       reset the core keeps its last vector.
+     - bench run ``resets``: each reset alone mid-traffic, a capture and an
+       update around the other domain's reset, a transfer in the first cycle
+       after each reset
+   * - R3. ``ring_rst_n`` rises and the master shifts from the next edge. The
+       two-flop synchronizer ignores two edges, so every bit lands two places
+       off.
+     - medium
+     - The interface specification gives the recovery in ``ring_clk`` edges:
+       the third rising edge after the release is the first that acts.
+     - bench run ``resets``: a shift on the second edge (ignored) and on the
+       third (acts)
+   * - R4. ``in_sos`` with ``in_port`` = 27 counted against port 27, which has
+       no counter, and read enable[27], which is X in a four-state simulation.
+     - medium
+     - The port is checked before any per-port table is read. Such symbols are
+       dropped and counted in one block-wide counter, and the order of checks
+       is specified.
+     - bench run ``framing``: ports 24 to 31, steps that fail several checks
+   * - R5. Mirrored neighbours with abutting backs put the port-1 pins of both
+       macros on one boundary, so 48 tie pins have no access and two tie nets
+       touch.
+     - high
+     - No two macros abut. Every gap is at least 15 um, under a placement
+       blockage where it is too narrow for tapped rows.
+     - the floorplan check in CI (gaps, orientation, pin sides), then the
+       routing and LVS checks of the first full pass
+   * - R6. At ss_100C_1v60 no cell meets the SRAM's 0.04 ns limit on the
+       address and mask pins, so repair stops on them.
+     - medium
+     - The pins are listed as macro-pin cases held to the constraints' 0.75 ns,
+       and the flow reads a run-time copy of the Liberty without the limit. The
+       byte mask is tied high.
+     - the electrical check of the first full pass, with the macro-pin list in
+       the sign-off configuration
+   * - Figures. The plan took 0.9 ns for a scan flop's clock-to-output and
+       setup, counted the 24-port load at a different margin, and gave the
+       start penalty without its lower bound.
+     - low
+     - 1.35 ns at ss_100C_1v60, 9.9 ns for logic between registers, a 63% load,
+       and a start penalty between 4 Dmax and 2^(DIST_BITS+2) + 4 with the
+       two-step reachability shown in the specification.
+     - placed timing in the trial runs, the model's bound assertion in every
+       bench run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1. The sign-off's own limits hold 5% OCV and one 0.75 ns slew limit.
+       A path with 11.2 ns of cells passes at a 1.05 derate and fails by
+       0.48 ns at the required 1.11, and a 0.60 ns clock transition passes.
+     - high
+     - The constraints of both modes carry the aged derates (1.11 late on
+       cells) and the 0.40 ns limit on clock nets, and the sign-off's timing
+       and electrical checks read those constraints. A project check holds
+       the constraint files to these values.
+     - the sign-off's setup and electrical checks; the project's constraint
+       check in CI
+   * - S2. A port with an odd number of loaded tones starts each symbol with a
+       zero-bit tone A, which the plan counted as a framing error, so every
+       symbol of that port was dropped.
+     - high
+     - A zero-bit tone A is legal on the first step. Its coset 0 has zero
+       distance and the others 2 Dmax, u1 and u3 are forced to zero and removed
+       from the data.
+     - bench run ``constellations``: symbols with a zero-bit first step
+   * - S3. In scan capture the ring segment runs on ``clk``, so the paths
+       between the domains are synchronous, but ``func`` treats them as
+       asynchronous and ``shift`` holds ``scan_en`` at 1. Their hold is never
+       checked.
+     - medium
+     - The ``shift`` constraints hold ``test_mode`` at 1 and leave ``scan_en``
+       free, with no exception between the domains, so capture paths are timed
+       at 50 ns.
+     - the sign-off's setup and hold checks in mode ``shift``
+   * - S4. Both tones carry 3 bits and are received at (3, -1). Coset 2 is 4
+       units away in X, so its square overflows the 8-bit distance and the
+       candidate spread reaches 2,295, beyond the 2,047 that the modulo
+       comparison allows.
+     - high
+     - Each 3-bit distance saturates at Dmax per dimension, and every subset
+       metric is capped at 2 Dmax before the state metrics.
+     - bench run ``constellations``: both tones at (3, -1), and the model's
+       bound assertion
+   * - S5. A short ``rst_n`` pulse lets the core reload the counter hold
+       register while the ring is still sampling it, so a capture reads a mixed
+       count.
+     - medium
+     - After its reset the core keeps both handshakes at their reset values
+       and the hold register unchanged for 64 cycles, more than four
+       ``ring_clk`` periods.
+     - bench run ``resets``: a short core reset during a snapshot, after which
+       every capture must read a clean count. A zero-delay simulation can't
+       show the mixed word itself, so the wait rests on the design rule and on
+       this sequence.

@@ -1,0 +1,557 @@
+TCM decoder specification
+=========================
+
+``tcm_decoder`` decodes the upstream 4D trellis code of all 24 ports of the
+VDSL2 line card. It is one flat level on sky130hd with ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz (12.82 ns) at
+ss_100C_1v60 with end-of-life margins. The ports, the ring register map and
+the reset rules are in the interface specification. This document gives
+the function, the arithmetic, the units, the clocking and
+the floorplan.
+
+Data flow
+---------
+
+A DMT symbol of one port holds 2 to 512 steps. A step is one 4D point, that is
+two tones (A and B) accepted together in one input transfer. Every symbol is
+decoded in four stages, and each stage works on a different symbol at the
+same time:
+
+1. Fill. The input unit accepts steps from the equalizer and writes them into
+   one of three received-point buffers.
+2. Forward. The branch-metric unit reads the buffer in step order. The
+   state-metric and compare units run the add-compare-select recursion, one
+   step per cycle, and write 32 decision bits per step into one of two survivor
+   memories. At the end of the symbol the compare unit finds the best state.
+3. Traceback. The traceback unit starts at state zero on the last step, walks
+   the survivors backwards, re-slices the stored points of the same symbol and
+   writes the decoded bits of each step into one of two output memories, last
+   step first.
+4. Drain. The output unit reads the output memory from the first step, packs
+   the bits into 32-bit words and sends them east.
+
+The sequencer hands buffers from stage to stage at symbol boundaries, in
+arrival order. A stage that finds no free buffer waits, so stalls happen only
+between symbols. With three point buffers, two survivor memories and two
+output memories, every stage can be busy at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - writes
+   * - fill, symbol s
+     -
+     - point buffer (one of three)
+   * - forward, symbol s-1
+     - point buffer
+     - survivor memory (one of two)
+   * - traceback, symbol s-2
+     - point buffer, survivor memory
+     - output memory (one of two)
+   * - drain, symbol s-3
+     - output memory
+     - ``out_`` port
+
+A stage takes the symbol's step count plus its pipeline latency, about 20
+cycles. The need is 24 ports x 512 steps x 4 kHz = 49.2 M steps/s, which is
+63% of the peak rate of 78 M steps/s, so there are about 300 spare cycles for
+each 512-step symbol.
+
+The trellis code
+----------------
+
+The code is the 16-state 4D trellis code of ITU-T G.992.3 (ADSL2), clause
+8.6.2, which ITU-T G.993.2 (VDSL2) uses unchanged. The equations below are the
+ones that the block, its reference model and the testbench's transmitter
+share. The standard itself was not available on the design machine, so they
+have not been compared with its figures there.
+
+Bit extraction
+   A step pairs tone A, with x bits, and tone B, with y bits. It carries
+   z = x + y - 1 bits u1 to uz. Bits u1, u2 and u3 enter the coder, and the
+   remaining bits pass uncoded.
+
+Encoder
+   The state has four bits S0 to S3 (state number S0 + 2 S1 + 4 S2 + 8 S3).
+   The coder is the systematic feedback coder with parity-check polynomials
+   h0 = 21, h1 = 02 and h2 = 14 (octal). Its redundant bit is u0 = S0, and
+   the next state is:
+
+   .. code-block:: text
+
+      S0' = S1 xor u1
+      S1' = S2 xor u2
+      S2' = S3 xor u2
+      S3' = S0
+
+   The state is zero at the start of every symbol.
+
+Bit conversion
+   The coset bits of the two tones are:
+
+   .. code-block:: text
+
+      v0 = u3
+      v1 = u1 xor u3
+      w0 = u2 xor u3
+      w1 = u0 xor u1 xor u2 xor u3
+
+   Tone A is sent with the x-bit label v = (u(x+1) ... u4, v1, v0) and tone B
+   with the y-bit label w = (uz ... u(x+2), w1, w0), so that v(k) = u(k+2) and
+   w(k) = u(x+k) for k >= 2.
+
+Subsets
+   The 2D coset of a tone is the two-bit number 2 v1 + v0 (2 w1 + w0 for tone
+   B). The 4D subset of a step is s = u0 + 2 u1 + 4 u2. Changing u3 inverts all
+   four coset bits, so every subset is the union of two coset pairs that differ
+   in every coset bit.
+
+Termination
+   The last two steps of every symbol force the state back to zero. In step
+   N-2 the transmitter sets u1 = S1 and u2 = S0 xor S3, and in step N-1 it sets
+   u1 = S1 and u2 = S2. These four bits carry no data.
+
+Odd number of loaded tones
+   When a symbol has an odd number of loaded tones, its first step pairs a
+   zero-bit tone A (x = 0) with tone B. That step carries y - 1 bits. Bits u1
+   and u3 are forced to zero, so that v = 00, and tone B carries w1, w0 and the
+   uncoded bits w(k) = u(k+2) for k >= 2. Only the first step of a symbol may
+   have x = 0.
+
+Reachability
+   From state zero, two steps with inputs (u1, u2) = (a, b) and then (c, d)
+   reach state (b xor c, b xor d, d, a). Every state is reached by exactly one
+   input pair, so every state is reachable from zero in two steps. The same
+   holds from any start state, which is what the termination rule uses.
+
+Data bits of a step
+   A step has the bits u1 to u(x'+y-1), with x' = x, or x' = 2 for a zero-bit
+   tone A. The bits that are forced (u1 and u3 of a zero-bit step, u1
+   and u2 of the last two steps) are removed, and the rest, in ascending order,
+   are the step's data bits. A step has at most 29 data bits. Every symbol has
+   at least one data bit, because bit u3 of its last step is never forced.
+
+Constellations
+--------------
+
+A tone with b bits (2 to 15) maps its label to a point (X, Y) with odd integer
+coordinates, X from the odd-numbered label bits and Y from the even-numbered
+ones. For b = 2m, X - 1 over 2 is the m-bit two's complement number
+(v(2m-1) ... v3, v1) and Y - 1 over 2 is (v(2m-2) ... v2, v0). The square then
+spans |X|, |Y| <= 2^m - 1. Bit v1 sets X mod 4 (1 for v1 = 0, 3 for v1 = 1),
+and v0 sets Y mod 4 in the same way.
+
+Odd sizes of 5 bits and more (b = 2m + 1, m >= 2) are crosses. X - 1 over 2 is
+the m-bit number (v(2m-1) ... v3, v1), and Y - 1 over 2 is the (m+1)-bit number
+(v(2m) ... v2, v0). This rectangle is 2^(m+1) units wide and twice as tall. With
+the block size B = 2^(m-1), its points with |Y| > 3B - 1 are moved into two side
+columns by the shifts below. Every shift is a multiple of 4, so cosets are
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - 0 < X < B
+     - -2B < X < -B
+     - B < X < 2B
+     - -B < X < 0
+   * - Y > 3B - 1
+     - (X + 2B, Y - 2B)
+     - (X + 4B, Y - 4B)
+     - (X - 4B, Y - 2B)
+     - (X - 2B, Y - 4B)
+   * - Y < -(3B - 1)
+     - (X + 2B, Y + 2B)
+     - (X + 4B, Y + 4B)
+     - (X - 4B, Y + 2B)
+     - (X - 2B, Y + 4B)
+
+The cross then spans |X|, |Y| <= L = 3B - 1, and its corners, where both |X|
+and |Y| exceed T = 2^m - 1, are empty. For b = 5 this is the 32-point cross
+with L = 5 and T = 3, and for b = 15 it reaches 191.
+
+The 3-bit constellation has its own table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - v2 v1 v0
+     - point
+     - coset
+   * - 000
+     - (1, 1)
+     - 0
+   * - 100
+     - (-3, 1)
+     - 0
+   * - 001
+     - (1, 3)
+     - 1
+   * - 101
+     - (1, -1)
+     - 1
+   * - 010
+     - (-1, 1)
+     - 2
+   * - 110
+     - (-1, -3)
+     - 2
+   * - 011
+     - (3, -1)
+     - 3
+   * - 111
+     - (-1, -1)
+     - 3
+
+The transmitter scales points by 16, because received I and Q values are
+13-bit two's complement numbers with 4 fraction bits (-256 to 255.9375 units).
+
+Slicing and distances
+---------------------
+
+Clamp
+   Before slicing, each tone's received point is clamped to its constellation.
+   A square of 2m bits clamps each coordinate to +-(2^m - 1). The 3-bit
+   constellation clamps each to +-3. A cross clamps each to +-L first. Then, if
+   both |X| and |Y| exceed T, the coordinate with the smaller excess over T is
+   clamped to +-T, keeping its sign. On equal excess X is clamped.
+
+Per-dimension slice
+   For coset bit c, the nearest odd integer p with p mod 4 = 1 + 2c is chosen.
+   When two are equally near, the one nearer zero is taken. After the clamp
+   this point always lies in the constellation and is at most 2 units away.
+   The 3-bit constellation is sliced as a whole instead: the nearer of the
+   coset's two points by the distance below, the upper row of the table on a
+   tie.
+
+Quantized distance
+   With the distance e in sixteenths of a unit (0 to 32, or 0 to 96 for 3
+   bits), the squared distance of one dimension is
+   q(e) = min(e^2 >> (10 - DIST_BITS), Dmax), with Dmax = 2^DIST_BITS - 1.
+   The full range of 4 units^2 maps onto Dmax.
+
+2D coset distance
+   d(c) = q(eX) + q(eY) for coset c = 2 c1 + c0, where c1 selects the class of
+   X and c0 that of Y. A zero-bit tone A has d(0) = 0 and d(1) = d(2) = d(3) =
+   2 Dmax.
+
+4D subset metric
+   For subset s = (u0, u1, u2) and u3 in {0, 1}, the two coset numbers follow
+   from the bit conversion, and the pair sum is dA + dB. The subset metric is
+   the smaller of the two sums (u3 = 0 on a tie), capped at 2 Dmax. The cap acts
+   only on 3-bit and zero-bit tones, since a clamped square or cross tone has
+   q(e) + q(2 - e) <= Dmax in every dimension.
+
+Arithmetic and the sizing parameter
+-----------------------------------
+
+``DIST_BITS`` is the squared-distance precision per dimension. It may be 6 to
+9 and is set in the package ``tcm_pkg`` after the first synthesis. State
+metrics are MW = DIST_BITS + 4 bits wide and wrap modulo 2^MW.
+
+- Subset metrics lie between 0 and 2 Dmax, so their spread in one step is at
+  most 2 Dmax.
+- Every state is reachable from every state in two steps, so in steady state
+  the state metrics differ by at most 2 x 2 Dmax = 4 Dmax, and two candidates
+  compared at one state differ by at most 6 Dmax. For DIST_BITS = 8 that is
+  1,530, below 2^(MW-1) = 2,048.
+- At the symbol start state zero gets 0 and every other state the penalty
+  P = 2^(MW-2). P must be at least 4 Dmax, so that after two steps a path from
+  a non-zero start can't beat the best path from zero, and at most
+  2^(DIST_BITS+2) + 4, so that the start transient stays inside the
+  steady-state window. 2^(MW-2) = 4 (Dmax + 1) lies in between for every
+  allowed DIST_BITS.
+- A comparison of a and b takes a as smaller when bit MW-1 of (a - b) mod 2^MW
+  is set. This is exact while the true difference is below 2^(MW-1). The
+  reference model keeps unbounded metrics beside the modulo ones and asserts
+  this bound on every compared pair.
+
+Add-compare-select
+------------------
+
+State s' = (a, b, c, d), with a as bit 0, has four predecessors, one for each
+decision j = u1 + 2 u2:
+
+.. code-block:: text
+
+   predecessor = (d, a xor u1, b xor u2, c xor u2)
+   subset      = d + 2 u1 + 4 u2
+
+The four candidates are state metric plus subset metric, modulo 2^MW. Six
+comparisons are made in parallel, and a decoded select takes the smallest
+candidate, the lowest j on a tie. Bits 2s'+1 and 2s' of the decision word of
+the step are j (u2 above u1). The decision word of step n is written at
+address n of the survivor memory.
+
+After the last step the compare unit finds the state with the smallest metric
+(the lowest number on a tie) by the same modulo comparison. A symbol whose
+best end state is not zero is a trellis error for its port. It is still
+decoded from state zero.
+
+Traceback and re-slice
+----------------------
+
+The traceback reads the survivor memory and the point buffer from step N-1
+down to 0, one step per cycle. It starts in state zero. In step n with state
+s, the decision j of state s gives u1 and u2, u0 is bit 3 of s, and the next
+state is the predecessor. The re-slice repeats the distance computation for
+the two coset pairs of subset (u0, u1, u2), takes the u3 of the smaller pair
+sum (u3 = 0 on a tie), slices each tone to the nearest point of its coset and
+maps the point back to its label. This gives the uncoded bits. The step's data
+bits are then written to the output memory at address n, above a marker bit:
+a word holds (1 << k) | data for k data bits, with the first data bit in bit 0.
+
+Output packing
+--------------
+
+The output unit reads the output memory from step 0 to N-1 and joins the data
+bits of all steps into one stream. Word i holds stream bits 32i to 32i+31,
+with bit 32i in bit 0. The last word of a symbol is filled with zeros above
+the stream's end and carries ``out_eos``.
+
+Framing
+-------
+
+A symbol starts with ``in_sos`` and ends with ``in_eos`` (both on one step for
+a one-step symbol, which is too short). The checks, their order and the
+counter that each failure counts in are given in the interface specification.
+A symbol that fails a check is dropped and counted once. A symbol of a
+disabled port is accepted and dropped without an error. Dropped symbols never
+leave the input unit, and the point buffer is written again by the next
+symbol.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input
+     - ``tcm_input``
+     - valid/ready, framing checks, step count, per-port enable, writes points
+   * - received-point buffer
+     - ``tcm_point_buffer``
+     - six SRAMs as three buffers, read multiplexers for forward and traceback
+   * - branch metric
+     - ``tcm_bmu``
+     - clamp, four coset slicers per tone, squared distances, 16 pair sums,
+       eight 4D subset metrics
+   * - state metric
+     - ``tcm_smu``
+     - sixteen state metrics, 64 adders, symbol-start initialization
+   * - compare
+     - ``tcm_cmp``
+     - radix-4 compare-select for 16 states, decision bits, best-state search
+   * - survivor memory
+     - ``tcm_survivor``
+     - two SRAMs, ping-pong
+   * - traceback
+     - ``tcm_tbu``
+     - state walk from state zero, re-slice, inverse bit conversion and labels
+   * - output
+     - ``tcm_output``
+     - two SRAMs, order reversal, packing, valid/ready
+   * - sequencer
+     - ``tcm_sequencer``
+     - buffer ownership, step counters, descriptors, clock-gate enables
+   * - control ring
+     - ``tcm_ring``
+     - error counters, snapshot and enable handshakes, ring segment on
+       ``ring_clk``
+   * - wrappers
+     - ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_bit``,
+       ``reset_sync``
+     - every macro, gate, clock mux and synchronizer is instantiated through
+       these
+
+The branch-metric, state-metric, compare and traceback split follows the
+reference paper (Low-power asynchronous Viterbi decoder), in a synchronous,
+clock-gated design.
+
+Memories
+~~~~~~~~
+
+All ten macros use port 0 alone. Every write is a whole word with the byte
+mask tied high. Port 1's select is tied inactive, its address tied low and its
+clock tied low. Every read is captured in a register before any logic, because
+the data comes after the falling edge. A read requested in cycle c is
+captured at the end of cycle c+1, and the multiplexed word is available to the
+consumer in cycle c+2 together with the request's tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - word
+     - address
+   * - 3 x 2 received-point
+     - bits 29:0 as the input's tone field (I, Q, bits per tone), tone A in
+       the low macro and tone B in the high one
+     - step
+   * - 2 survivor
+     - decision word, two bits per state
+     - step
+   * - 2 output
+     - marker and data bits of one step
+     - step
+
+Pipelines
+~~~~~~~~~
+
+The forward pipeline carries a valid bit, the step number and first and last
+flags beside its data. The branch-metric unit registers the clamped point,
+the per-dimension distances, the 2D distances and the subset metrics, so
+that no stage holds more than one adder or one comparison level. The
+add-compare-select loop is one cycle: state metric register, 64 adders, six
+comparisons per state, a decoded 4:1 select and the start-metric load. Its
+decision word is registered before the survivor write. The best-state search
+is a pipelined tree after the last step.
+
+The traceback state loop is one cycle too: the registered survivor word, a
+16:1 select by the state and the predecessor logic. Everything after it (the
+re-slice, label recovery and the output word) is pipelined.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port, south edge
+     - 12.82 ns
+     - everything but the ring segment
+   * - ``ring_clk``
+     - port, south edge
+     - 100 ns
+     - ring segment, enable register, counter shadow
+
+Four clock gates (sky130_fd_sc_hd__sdlclkp behind ``clock_gate``) switch the
+clock of the input, forward, traceback and drain registers from the
+sequencer's busy flags. Their test enable is ``scan_en``. The SRAMs, the
+sequencer, the counters and the SRAM capture registers run on the free clock.
+
+The enable vector crosses into ``clk`` and the counter snapshot crosses into
+``ring_clk`` by qualified handshakes. In each, a toggle request crosses
+through a two-flop ``sync_bit``, the receiver loads its hold register and
+toggles its acknowledge, and the acknowledge crosses back. The hold registers
+have no reset, so a reset of one side can't change data that the other side is
+sampling. Only the request and acknowledge flops are reset. After its reset
+the core waits 64 cycles before it takes part in either handshake, which is
+more than four ``ring_clk`` periods. By then the ring has seen the core's
+reset values, and a snapshot or enable transfer that was under way when the
+reset came has ended. Without the wait, a core that restarts the handshake
+while the ring is still sampling the hold register can give the ring a mixed
+word.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, and each is released through
+its own ``reset_sync`` of two flops. What each reset alone does is given in
+the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 12.82 ns, ``ring_clk`` 100 ns
+   * - ``shift``
+     - 1
+     - free
+     - ``clk`` 50 ns, which also clocks the ring segment
+
+In test mode a clock multiplexer (``clock_mux``) clocks the ring segment from
+``clk``, so the four scan chains share one clock, and both reset
+synchronizers are bypassed. ``scan_en`` is left free in the ``shift``
+constraints, so that both shift paths and capture paths are timed at 50 ns. In
+capture the paths between the core and the ring segment are synchronous, and
+their setup and hold are checked there.
+
+Scan
+~~~~
+
+The design is full scan with clock gating. Flip-flops are swapped for scan
+flip-flops after the floorplan and stitched by location into four chains
+after global placement, balanced to within one flop. A chain never ends on
+the first stage of a synchronizer. ``scan_in[3:0]`` and ``scan_out[3:0]`` are
+ports of the RTL, with the outputs tied low until the chains are stitched.
+
+Timing budget
+-------------
+
+The late derate is 1.11 on cells (5% OCV and 6% aging) and 1.05 on nets, and
+the early one 0.95 on both. The SRAMs have a typical view only and get 1.16
+late and 0.90 early. Transition limits are 0.75 ns on data and 0.40 ns on
+clock nets. A scan flop (sdfxtp) takes about 0.85 ns from clock to output and
+needs 0.48 ns of setup at ss_100C_1v60. A register-to-register path therefore
+has 12.82 - 0.385 - 1.35 = 11.1 ns of derated delay, or about 9.9 ns at the
+slow library's own delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - estimate at ss_100C_1v60, not derated
+   * - add-compare-select: 12-bit prefix add, parallel compare, select
+     - about 8.5 ns with wires, so no ripple-carry adder may stand in it
+   * - SRAM read into its capture register
+     - 6.41 + 0.53 ns, about 4.9 ns to spare after derate
+   * - traceback state step from the registered survivor word
+     - under 3 ns
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. Utilization counts the standard-cell area
+after scan insertion plus the macro area, over the core, and is 48% at the
+floorplan. The plan's estimate of 0.33 mm2 of cells and 2.85 mm2 of macros
+gives a core of about 3.65 mm x 1.83 mm. The outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+    north  P0L  P1L  P2L  S0   O0        (R0 or MY, pins face south)
+    band   in_ -> BMU/SMU/CMP -> TBU -> output -> out_
+    south  P0H  P1H  P2H  S1   O1        (MX or R180, pins face north)
+                  ^ clk, ring_, test pins in the widest south channel
+
+- Five macros stand along each long edge, with their port-0 data and address
+  pins (bottom edge of the macro) facing the central band. No two macros abut,
+  because the port-1 pins sit on the edge opposite the port-0 control pins.
+  Every gap is at least 15 um, under a placement blockage where it is too
+  narrow for tapped rows. Neighbours are mirrored so that their control pins
+  share one wider channel. Every macro keeps about 20 um to the core edge for
+  the port-1 ties on its outer edge.
+- The logic sits in the band in data-flow order from west to east. The
+  forward datapath sits between the received-point columns and the survivor
+  column, and the compare array is kept at a lower local density than the
+  rest.
+- Pins are placed by script on the edges that the interface specification
+  gives.
+
+Power and clock distribution
+----------------------------
+
+- Supply nets ``VDD`` and ``VSS``. Rails on met1, straps on met4 (vertical)
+  and met5 (horizontal), block pins on met5. The met5 straps cross the macros
+  and join their met4 supply pins. The strap pitch is set by the IR analysis
+  against the 3% limit, with each rail fed only over its met5 pins.
+- Each macro counts 5 mW in the IR analysis, an estimate from a typical-only
+  model, since all ten are active in a sustained workload.
+- The clock trunk leaves the south pin on met4, runs east and west along the
+  band on met5 and drops on met4 to the leaf buffers. Every clock net above
+  the leaf level is routed on met4 and met5 only, at twice minimum width.
+  Met4 straps leave the trunk's tracks and the macros' pin areas free.
