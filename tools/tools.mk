@@ -1,0 +1,117 @@
+# PROVIDED VARIABLES
+#   PNR_EXE        place-and-route executable, runs OpenROAD Tcl
+#   TOOL_THREADS   threads for every tool run
+#   SLOW_LIB       standard cells at ss_100C_1v60
+#   TECH_LEF       technology LEF
+#   CELL_LEF       standard-cell LEF
+#   SRAM_LIB_VIEW  SRAM Liberty without the 0.04 ns address and mask slew limit
+#   SRAM_LEF_VIEW  SRAM LEF with antenna gate area on every input
+#   RTL_FILES      design sources from design.json
+#   SYNTH_NETLIST  synthesized netlist
+#   SYNTH_STAGES   inner stages of synthesis for the equivalence check
+#   EQUIV_NETLIST  netlist that 'make equiv' proves, build/layout/place.v by default
+#   content_stamp  recipe for a stamp that changes only with the content of its prerequisites
+
+# PROVIDED TARGETS
+#   views, synth, equiv-synth, equiv
+
+# The Makefile keeps its own first target as the default goal.
+tools_default_goal := $(.DEFAULT_GOAL)
+
+# TOOLS
+GATESYN      ?= gatesyn
+PNR_EXE      ?= laypnr
+EQCHECK      ?= eqcheck
+TOOL_THREADS ?= 4
+
+# KIT
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+HD_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+
+SLOW_LIB ?= $(HD_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# RUN-TIME SRAM VIEWS
+VIEWS_DIR     := build/views
+SRAM_LIB_VIEW := $(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_LEF_VIEW := $(VIEWS_DIR)/$(SRAM_NAME).lef
+
+$(SRAM_LIB_VIEW) $(SRAM_LEF_VIEW) &: flow/views.tcl
+	tclsh flow/views.tcl $(SRAM_DIR) $(VIEWS_DIR)
+
+.PHONY: views
+views: $(SRAM_LIB_VIEW) $(SRAM_LEF_VIEW)
+
+# CONTENT STAMPS
+# The stamp is rewritten only when the hashes differ, so that make, which
+# compares dates, reruns a stage only when an input really changed. A stage
+# depends on its stamp, and the stamp on its inputs and FORCE:
+#   build/x/inputs.sha256: INPUTS FORCE
+#   	$(content_stamp)
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(sort $(filter-out FORCE,$^)) >$@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# SYNTHESIS
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tcm_decoder.v
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+SYNTH_INPUTS  := $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc /opt/signoff/sdc.tcl \
+                 $(SRAM_LIB_VIEW) $(SRAM_LEF_VIEW) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF)
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(content_stamp)
+
+# The script reads its settings from the environment.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_STAGES)
+	SYNTH_TOP=tcm_decoder SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_SLOW_LIB=$(SLOW_LIB) SYNTH_SRAM_LIB=$(SRAM_LIB_VIEW) \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_VIEW)" \
+	SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(TOOL_THREADS) \
+	$(GATESYN) tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log
+	@sed -n '/^CELL REPORT/,/^worst slack/p' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so each run works in the resolved folder with its inputs in in/.
+# Scan outputs are taken off both sides, and scan_en is held at 0 by the job.
+EQUIV_NETLIST ?= build/layout/place.v
+EQUIV_DIR     ?= build/equiv
+
+define run_equiv
+rm -rf $(2) && mkdir -p $(2)/in
+$(GATESYN) ref --top tcm_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB_VIEW) --remove-port scan_out \
+	-o $(2)/in/ref.v $(RTL_FILES) >$(2)/ref.log 2>&1 || (cat $(2)/ref.log; exit 1)
+python3 tools/drop_ports.py scan_out <$(1) >$(2)/in/netlist.v
+cp -r $(SYNTH_STAGES) $(2)/in/stages
+cp $(SLOW_LIB) $(2)/in/cells.lib
+cp $(SRAM_LIB_VIEW) $(2)/in/sram.lib
+cp tools/equiv.yaml $(2)/job.yaml
+cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml >eqcheck.log 2>&1; \
+	status=$$?; tail -20 eqcheck.log; exit $$status
+endef
+
+.PHONY: equiv-synth equiv
+equiv-synth: $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
+	$(call run_equiv,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
+	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_DIR)/layout)
+
+.DEFAULT_GOAL := $(tools_default_goal)
