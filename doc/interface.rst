@@ -202,9 +202,10 @@ Input transfers
 A step is accepted at a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` must not wait for ``in_ready``.
 ``in_ready`` is low during a core reset and until the core has received its
-first enable vector after it. It is low in the cycle after a step with
-``in_eos`` has been accepted, and stays low until a point buffer is free for
-the next symbol. Once the first step of a symbol has been accepted,
+first enable vector after it. It goes low after a step with ``in_eos`` has
+been accepted, and rises again once a point buffer is free for the next
+symbol, two or three cycles later when one is free. Symbols are therefore
+separated by at least one cycle without a transfer. Once the first step of a symbol has been accepted,
 ``in_ready`` stays high until its last step has been accepted, so a symbol is
 taken at one step per cycle while the equalizer offers it.
 
@@ -217,8 +218,8 @@ counted once, and its later steps are accepted and ignored up to its end or
 the next start. The port number is checked before any per-port table is read.
 
 1. A step with ``in_sos`` while a symbol is open closes that symbol. If the
-   open symbol had not failed, it is dropped and counted against its port
-   (second start). The step then opens a new symbol.
+   open symbol was enabled and had not failed, it is dropped and counted
+   against its port (second start). The step then opens a new symbol.
 2. A step without ``in_sos`` while no symbol is open is dropped and counted
    against its own port number (step outside a symbol).
 3. A symbol whose start step has a port above 23 is dropped and counted in the
@@ -368,8 +369,8 @@ Where requests meet
    * - capture while a counter increments
      - the count appears in this capture or a later one, never lost
    * - update edge while a symbol starts
-     - the symbol uses the vector that the core held in the cycle of its start
-       step
+     - the symbol uses the vector that the core holds in the cycle in which its
+       start step is accepted
    * - enable change while a symbol is open
      - no effect on that symbol
    * - capture and update at one edge

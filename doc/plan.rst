@@ -436,10 +436,13 @@ Clocks, resets and modes
      - 100 ns
      - ring segment, enable register, counter shadow
 
-Four clock gates (sky130_fd_sc_hd__sdlclkp behind ``clock_gate``) switch the
-clock of the input, forward, traceback and drain registers from the
-sequencer's busy flags. Their test enable is ``scan_en``. The SRAMs, the
-sequencer, the counters and the SRAM capture registers run on the free clock.
+Three clock gates (sky130_fd_sc_hd__sdlclkp behind ``clock_gate``) switch the
+clock of the forward, traceback and drain registers from the sequencer's busy
+flags, and a fourth switches the counter snapshot register when the ring asks
+for a snapshot. Their test enable is ``scan_en``. The gates also run while the
+core is in reset, so that every gated register sees its reset. The SRAMs, the
+input unit, the sequencer, the counters and the SRAM capture registers run on
+the free clock.
 
 The enable vector crosses into ``clk`` and the counter snapshot crosses into
 ``ring_clk`` by qualified handshakes. In each, a toggle request crosses

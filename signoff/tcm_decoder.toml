@@ -17,3 +17,23 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The functional ports keep their operating budgets in shift, and the scan,
+# reset and ring ports get the specification's 20 ns against clk at 50 ns.
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["scan_*", "ring_in", "ring_shift", "ring_capture", "ring_update", "ring_out", "rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
