@@ -19,8 +19,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # PORTS
-# The functional ports keep their operating budgets in shift, and the scan,
-# reset and ring ports get the specification's 20 ns against clk at 50 ns.
+# The chain ends are core paths in func and keep the core budgets there. The
+# functional ports keep their operating budgets in shift, and the scan, reset
+# and ring ports get the specification's 20 ns against clk at 50 ns.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.1]
+
 [[timing.port]]
 name = ["in_*", "out_*"]
 modes = ["shift"]

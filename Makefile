@@ -1,0 +1,93 @@
+include tools/tools.mk
+
+# LAYOUT
+LAYOUT_DIR     := build/layout
+OPENROAD_EXE   ?= openroad
+LAYOUT_THREADS ?= 8
+
+export SYNTH_NETLIST TECH_LEF CELL_LEF SLOW_LIB SRAM_LEF_VIEW SRAM_LIB_VIEW
+export LAYOUT_THREADS LAYOUT_DIR FLOW_HOME PDK_ROOT
+
+# Each stage reruns only when the content of its inputs changes: the
+# previous database, the scripts and settings, the constraints and the views.
+STAGE_INPUTS := flow/settings.tcl flow/common.tcl constraints/func.sdc /opt/signoff/sdc.tcl \
+                $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(SRAM_LEF_VIEW) $(SRAM_LIB_VIEW)
+
+# $(call layout_stage,NAME,SCRIPT,PREVIOUS,OUTPUTS)
+define layout_stage
+@tclsh flow/stage.tcl -name $(1) -dir $(LAYOUT_DIR) \
+	-in "$(STAGE_INPUTS) flow/$(2).tcl $(3)" -out "$(4)" -env LAYOUT_THREADS \
+	-- $(PNR_EXE) -exit flow/$(2).tcl
+endef
+
+.PHONY: floorplan pdn place check check-damaged picture ci clean
+
+floorplan: $(SYNTH_NETLIST) views
+	$(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def)
+
+pdn: floorplan
+	$(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/floorplan.odb,$(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def)
+
+place: pdn
+	$(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb,$(LAYOUT_DIR)/scan_swap.odb)
+	$(call layout_stage,global,place,$(LAYOUT_DIR)/scan_swap.odb,$(LAYOUT_DIR)/global.odb)
+	$(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global.odb,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/scan_chains.rpt)
+	$(call layout_stage,place,detail_place,$(LAYOUT_DIR)/stitch.odb,$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/place.rpt)
+	@cat $(LAYOUT_DIR)/place.rpt
+
+$(LAYOUT_DIR)/place.v: place ;
+
+# FLOORPLAN AND SCAN CHECK
+# $(call floorplan_check,DEF,LOG) leaves the exit status of the check in
+# the shell variable status.
+define floorplan_check
+CHECK_DEF=$(1) $(PNR_EXE) -exit flow/check_floorplan.tcl >$(LAYOUT_DIR)/logs/$(2).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|ERROR)|passed' $(LAYOUT_DIR)/logs/$(2).log
+endef
+
+check: place
+	@$(call floorplan_check,$(LAYOUT_DIR)/place.def,check); exit $$status
+
+# The check must fail on a copy of the placed design with one macro turned
+# and another moved.
+check-damaged: place
+	tclsh flow/damage_def.tcl $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/damaged.def
+	@$(call floorplan_check,$(LAYOUT_DIR)/damaged.def,check_damaged); \
+	if [ $$status -eq 0 ]; then echo "the damaged copy passed the check"; exit 1; fi
+
+# PICTURE
+picture: place
+	@tclsh flow/stage.tcl -name picture -dir $(LAYOUT_DIR) \
+		-in "flow/settings.tcl flow/picture.tcl $(LAYOUT_DIR)/place.def" -out $(LAYOUT_DIR)/place.png \
+		-- env QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit flow/picture.tcl
+
+# CONTINUOUS INTEGRATION
+ci: synth floorplan pdn place check equiv
+
+clean:
+	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
+
+# CONSTRAINT MARGINS
+# The aged derates, transition limits and uncertainties of both modes,
+# which the sign-off's own limits don't hold. The second run must fail.
+.PHONY: margins
+margins:
+	tclsh flow/check_margins.tcl func constraints/func.sdc shift constraints/shift.sdc
+	@if tclsh flow/check_margins.tcl func tests/cases/func_without_aging.sdc >/dev/null; then \
+		echo "constraints without the aging derate passed the margin check"; exit 1; fi
+
+# TEST
+# The continuous-integration command: the flow through placement with its
+# checks and equivalence proof, the constraint margins, the sign-off's
+# function checks, and its early checks on the placed design.
+SIGNOFF_CONFIG := signoff/tcm_decoder.toml
+SIGNOFF_CORES  ?= 8
+
+.PHONY: test function early
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+test: ci check-damaged margins function early

@@ -1,0 +1,543 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set def_file $layout_dir/place.def
+if {[info exists ::env(CHECK_DEF)]} {
+    set def_file $::env(CHECK_DEF)
+}
+set limits_file signoff/tcm_decoder.limits.toml
+set tolerance 0.005             ;# outline ratios and the 48% rule
+
+foreach file [list $def_file $netlist $limits_file] {
+    if {![file readable $file]} {
+        fail "can't read $file"
+    }
+}
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $def_file
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Each check runs apart, and one that stops on an error counts as failed.
+set passed 0
+set failed 0
+proc check {name body} {
+    if {[catch {uplevel 1 $body} result]} {
+        puts "FAIL $name: $result"
+        incr ::failed
+    } else {
+        puts "PASS $name: $result"
+        incr ::passed
+    }
+}
+
+proc box_text {box} {
+    return [format "(%.2f %.2f) (%.2f %.2f)" [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# OUTLINE
+check outline {
+    set die_ratio [expr {[$die dx] / double([$die dy])}]
+    set core_ratio [expr {[$core dx] / double([$core dy])}]
+    foreach {what ratio} [list die $die_ratio core $core_ratio] {
+        if {abs($ratio / $aspect_ratio - 1) > $tolerance} {
+            error [format "%s is %.4f:1, not %.1f:1" $what $ratio $aspect_ratio]
+        }
+    }
+    format "die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um (%.4f:1)" \
+        [microns [$die dx]] [microns [$die dy]] $die_ratio \
+        [microns [$core dx]] [microns [$core dy]] $core_ratio
+}
+
+# The rule is taken from the synthesized netlist, every flop at the area of
+# its scan flop, so that the cells added by layout don't count.
+check utilization {
+    set channel [open $netlist]
+    set area 0.0
+    set count 0
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> cell]} {
+            continue
+        }
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            continue
+        }
+        if {[is_flop $master]} {
+            set master [scan_master $master]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr count
+    }
+    close $channel
+    if {$count == 0} {
+        error "no cells read from $netlist"
+    }
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set start [expr {$area / $core_area}]
+    if {abs($start / $utilization - 1) > $tolerance} {
+        error [format "the netlist fills %.2f%% of the core, not %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+    }
+    set placed 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set placed [expr {$placed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    format "%d cells and macros of the netlist fill %.2f%% of the core, the placed design %.2f%%" \
+        $count [expr {100 * $start}] [expr {100 * $placed / $core_area}]
+}
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+check macro_count {
+    set expected [expr {[llength $macro_paths] / 2}]
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $sram_master} {
+            error "[$inst getName] is a [[$inst getMaster] getName]"
+        }
+    }
+    if {[llength $macros] != $expected} {
+        error "[llength $macros] macros, the floorplan has $expected"
+    }
+    format "%d macros of %s" [llength $macros] $sram_master
+}
+
+check macro_legality {
+    set grid [[$db getTech] getManufacturingGrid]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "[$inst getName] at [box_text $box] is off the $grid nm grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "[$inst getName] at [box_text $box] is outside the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "[$inst getName] is [$inst getPlacementStatus]"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    format "on the grid, inside the core, fixed, apart"
+}
+
+# Rows of macros from west to east, north and south of the middle
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_macros(north) {}
+set row_macros(south) {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set side [expr {[$box yMin] + [$box yMax] > 2 * $middle ? "north" : "south"}]
+    lappend row_macros($side) [list $inst [$box xMin]]
+}
+foreach side {north south} {
+    set row_macros($side) [lmap entry [lsort -integer -index 1 $row_macros($side)] {lindex $entry 0}]
+}
+set row_plan(north) $north_row
+set row_plan(south) $south_row
+set allowed(north) {R0 MY}
+set allowed(south) {MX R180}
+
+check macro_order {
+    foreach side {north south} {
+        set expected [expr {[llength $row_plan($side)] / 2}]
+        if {[llength $row_macros($side)] != $expected} {
+            error "[llength $row_macros($side)] macros in the $side row, not $expected"
+        }
+        foreach {label orient} $row_plan($side) inst $row_macros($side) {
+            set path [dict get $macro_paths $label]
+            if {[string first "$path." [string map {/ .} [$inst getName]]] != 0} {
+                error "[$inst getName] stands where $label ($path) belongs"
+            }
+        }
+    }
+    format "north %s, south %s" \
+        [join [dict keys [dict create {*}$north_row]]] [join [dict keys [dict create {*}$south_row]]]
+}
+
+check macro_orientation {
+    foreach side {north south} {
+        foreach {label orient} $row_plan($side) inst $row_macros($side) {
+            set actual [$inst getOrient]
+            if {$actual ni $allowed($side)} {
+                error "$label [$inst getName] is $actual, the $side row takes [join $allowed($side) { or }]"
+            }
+            if {$actual ne $orient} {
+                error "$label [$inst getName] is $actual, not $orient"
+            }
+        }
+    }
+    format "port-0 edges face the band (north R0/MY, south MX/R180)"
+}
+
+check macro_gaps {
+    set least_gap ""
+    set least_edge ""
+    foreach side {north south} {
+        set row $row_macros($side)
+        set first [[lindex $row 0] getBBox]
+        set last [[lindex $row end] getBBox]
+        set edges [list [expr {[$first xMin] - [$core xMin]}] [expr {[$core xMax] - [$last xMax]}]]
+        foreach inst $row {
+            set box [$inst getBBox]
+            lappend edges [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+        }
+        foreach edge $edges {
+            if {[microns $edge] < $edge_gap} {
+                error [format "%s row: %.2f um to the core edge, under %.1f um" $side [microns $edge] $edge_gap]
+            }
+            if {$least_edge eq "" || $edge < $least_edge} {
+                set least_edge $edge
+            }
+        }
+        foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+            set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
+            if {[microns $gap] < $back_gap} {
+                error [format "%.2f um between %s and %s, under %.1f um" [microns $gap] [$left getName] [$right getName] $back_gap]
+            }
+            if {$least_gap eq "" || $gap < $least_gap} {
+                set least_gap $gap
+            }
+        }
+    }
+    format "narrowest gap %.2f um, nearest core edge %.2f um" [microns $least_gap] [microns $least_edge]
+}
+
+# Gaps too narrow for tapped rows must hold no row and sit under a hard
+# placement blockage.
+check narrow_gaps {
+    set narrow [dbu [expr {2 * $macro_halo + $tap_distance}]]
+    set blocked 0
+    foreach side {north south} {
+        set row $row_macros($side)
+        foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+            set x1 [[$left getBBox] xMax]
+            set x2 [[$right getBBox] xMin]
+            if {$x2 - $x1 >= $narrow} {
+                continue
+            }
+            set y1 [[$left getBBox] yMin]
+            set y2 [[$left getBBox] yMax]
+            set covered 0
+            foreach blockage [$block getBlockages] {
+                set box [$blockage getBBox]
+                if {![$blockage isSoft] && [$box xMin] <= $x1 && [$box xMax] >= $x2 &&
+                    [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                error [format "no blockage over the %.2f um gap east of %s" [microns [expr {$x2 - $x1}]] [$left getName]]
+            }
+            foreach row_box [$block getRows] {
+                set box [$row_box getBBox]
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    error "row [$row_box getName] reaches into the gap east of [$left getName]"
+                }
+            }
+            incr blocked
+        }
+    }
+    format "%d narrow gaps blocked and free of rows" $blocked
+}
+
+# Rows keep the halo around every macro, and no met4 strap enters the
+# keep-out in front of the port-0 pins.
+check keepouts {
+    set halo [dbu $macro_halo]
+    set rows [$block getRows]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        foreach row $rows {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo &&
+                [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
+                error "row [$row getName] comes within the halo of [$inst getName]"
+            }
+        }
+    }
+    set straps 0
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met4"} {
+                    continue
+                }
+                incr straps
+                foreach inst $macros {
+                    lassign [pin_keepout $inst] left bottom right top
+                    if {[$sbox xMin] < $right && [$sbox xMax] > $left && [$sbox yMin] < $top && [$sbox yMax] > $bottom} {
+                        error "a met4 strap of $name at [box_text $sbox] enters the pin keep-out of [$inst getName]"
+                    }
+                }
+            }
+        }
+    }
+    format "%d rows clear of the %.1f um halos, %d met4 shapes clear of the pin keep-outs" \
+        [llength $rows] $macro_halo $straps
+}
+
+# PINS
+proc pin_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set edges {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] == [$die xMin]} {
+                lappend edges west
+            } elseif {[$box xMax] == [$die xMax]} {
+                lappend edges east
+            } elseif {[$box yMin] == [$die yMin]} {
+                lappend edges south
+            } elseif {[$box yMax] == [$die yMax]} {
+                lappend edges north
+            } else {
+                lappend edges inside
+            }
+            lappend edges [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    return $edges
+}
+
+proc planned_edge {name} {
+    foreach {edge patterns} $::pin_edges {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $edge
+            }
+        }
+    }
+    return none
+}
+
+# The widest control channels of the south row
+set widest 0
+set wide_channels {}
+foreach left [lrange $row_macros(south) 0 end-1] right [lrange $row_macros(south) 1 end] {
+    set x1 [[$left getBBox] xMax]
+    set x2 [[$right getBBox] xMin]
+    if {$x2 - $x1 > $widest} {
+        set widest [expr {$x2 - $x1}]
+        set wide_channels {}
+    }
+    if {$x2 - $x1 == $widest} {
+        lappend wide_channels [list $x1 $x2]
+    }
+}
+
+check pin_edges {
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set planned [planned_edge $name]
+        set shapes [pin_edge $bterm]
+        if {[llength $shapes] == 0} {
+            error "$name has no pin"
+        }
+        foreach {edge layer x} $shapes {
+            if {$edge ne $planned} {
+                error "$name is on the $edge edge, planned $planned"
+            }
+            set wanted [expr {$edge eq "south" ? $pin_layer_vertical : $pin_layer_horizontal}]
+            if {$layer ne $wanted} {
+                error "$name is on $layer, not $wanted"
+            }
+            foreach pattern $clock_channel_pins {
+                if {![string match $pattern $name]} {
+                    continue
+                }
+                set inside 0
+                foreach channel $wide_channels {
+                    if {$x >= [lindex $channel 0] && $x <= [lindex $channel 1]} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
+                    error [format "%s at x %.2f um is not in the widest south channel" $name [microns $x]]
+                }
+            }
+        }
+        incr count
+    }
+    format "%d signal pins on their edges and layers, %s in the widest south channel" $count $clock_channel_pins
+}
+
+# ROUTING AND POWER LAYERS
+check routing_layers {
+    set channel [open $limits_file]
+    set limits [read $channel]
+    close $channel
+    if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
+        ![regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer]} {
+        error "$limits_file gives no top_layer and top_supply_layer"
+    }
+    if {$signal_layers ne "met1-$top_layer"} {
+        error "signal layers $signal_layers, the limits allow met1-$top_layer"
+    }
+    if {[lsort $power_layers] ne [lsort [list met4 $top_supply_layer]]} {
+        error "power layers $power_layers, planned met4 and $top_supply_layer"
+    }
+    set used {}
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name"
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                # Via stacks carry small patches on the layers between.
+                if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL"} {
+                    continue
+                }
+                set layer [[$sbox getTechLayer] getName]
+                if {$layer ne "met1" && $layer ni $power_layers} {
+                    error "$name has a wire on $layer"
+                }
+                if {$layer ni $used} {
+                    lappend used $layer
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $top_supply_layer} {
+                        error "$name has a pin on [[$box getTechLayer] getName]"
+                    }
+                }
+            }
+        }
+    }
+    format "signals %s, supply straps on %s, rails on met1, supply pins on %s" \
+        $signal_layers [join [lsort [lsearch -all -inline -not $used met1]] " and "] $top_supply_layer
+}
+
+# SCAN CHAINS
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop [$inst getMaster]]} {
+        lappend scan_flops $inst
+    } elseif {[is_flop [$inst getMaster]]} {
+        lappend plain_flops $inst
+    }
+}
+
+check scan_chains {
+    if {[llength $plain_flops] > 0} {
+        error "[llength $plain_flops] flops without scan, such as [[lindex $plain_flops 0] getName]"
+    }
+    set first_stages [sync_first_stages]
+    if {[llength $first_stages] == 0} {
+        error "no synchronizer first stages found"
+    }
+    set seen [dict create]
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "$scan_in_port\[$chain\] drives nothing"
+        }
+        set net [$bterm getNet]
+        set length 0
+        set last ""
+        while 1 {
+            set next {}
+            foreach sink [sinks_through_repeaters $net ports] {
+                if {[[$sink getMTerm] getName] eq "SCD"} {
+                    lappend next [$sink getInst]
+                }
+            }
+            if {[llength $next] > 1} {
+                error "chain $chain forks after $length flops into [llength $next] SCD pins"
+            }
+            if {[llength $next] == 0} {
+                set names [lmap port $ports {$port getName}]
+                if {"$scan_out_port\[$chain\]" ni $names} {
+                    error "chain $chain ends after $length flops without reaching $scan_out_port\[$chain\]"
+                }
+                break
+            }
+            set inst [lindex $next 0]
+            if {[dict exists $seen [$inst getName]]} {
+                error "chain $chain runs into [$inst getName] a second time"
+            }
+            dict set seen [$inst getName] $chain
+            set last $inst
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$last in $first_stages} {
+            error "chain $chain ends on the synchronizer first stage [$last getName]"
+        }
+        lappend lengths $length
+    }
+    if {[dict size $seen] != [llength $scan_flops]} {
+        error "the chains hold [dict size $seen] of [llength $scan_flops] scan flops"
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > 1} {
+        error "chain lengths $lengths differ by $spread"
+    }
+    format "%d chains of %s flops, none ending on one of %d synchronizer first stages" \
+        $scan_chains [join $lengths /] [llength $first_stages]
+}
+
+check scan_enable {
+    set bterm [$block findBTerm $scan_enable_port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "$scan_enable_port drives nothing"
+    }
+    set direct 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![is_repeater [[$iterm getInst] getMaster]]} {
+            incr direct
+        }
+    }
+    set reached 0
+    foreach sink [sinks_through_repeaters [$bterm getNet]] {
+        if {[[$sink getMTerm] getName] eq "SCE"} {
+            incr reached
+        }
+    }
+    set total 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCE] ne "NULL"} {
+            incr total
+        }
+    }
+    if {$reached != $total} {
+        error "$scan_enable_port reaches $reached of $total SCE pins"
+    }
+    if {$direct > $scan_enable_fanout} {
+        error "$scan_enable_port drives $direct SCE pins without a buffer"
+    }
+    format "%s reaches all %d SCE pins through buffers" $scan_enable_port $total
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}

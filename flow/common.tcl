@@ -1,0 +1,274 @@
+# STOPS
+proc fail {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# DESIGN IN AND OUT
+proc read_libraries {} {
+    read_liberty $::slow_lib
+    read_liberty $::sram_lib
+}
+
+proc load_stage {name} {
+    set path $::layout_dir/$name.odb
+    if {![file exists $path]} {
+        fail "$path is missing"
+    }
+    read_db $path
+    set_thread_count $::threads
+    read_libraries
+    read_checked_sdc $::func_sdc
+}
+
+proc save_stage {name} {
+    write_db $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+    puts "saved $::layout_dir/$name.odb and $name.def"
+}
+
+proc microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# CONSTRAINT CHECKS
+# read_sdc only warns about a name that matches nothing, and the command
+# that uses it then does nothing. Every warning stops the stage.
+proc read_checked_sdc {file} {
+    tee -quiet -variable messages [list read_sdc $file]
+    puts -nonewline $messages
+    set bad [regexp -all -line {^.*(WARNING|ERROR)} $messages]
+    if {$bad > 0} {
+        fail "$file: $bad warnings while reading the constraints"
+    }
+}
+
+proc check_constraints {} {
+    tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks}
+    puts -nonewline $report
+    set faults 0
+    foreach line [split $report \n] {
+        if {[regexp {There (is|are) (\d+) } $line -> verb count] && $count > 0} {
+            incr faults $count
+        }
+    }
+    if {$faults > 0} {
+        fail "check_setup found $faults unconstrained endpoints, loops or unconnected generated clocks"
+    }
+    puts "constraints: every endpoint constrained"
+}
+
+# SUPPLY CHECK
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        puts "unconnected supply pins: [lrange $open 0 19]"
+        fail "[llength $open] supply pins are not on a supply net of their kind"
+    }
+    puts "supplies: every supply pin on VDD or VSS"
+}
+
+# MACRO CHECK
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name is outside the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        foreach other $macros {
+            if {$other eq $inst || [$other getName] < $name} {
+                continue
+            }
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+                [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        foreach fault $faults {
+            puts "macro fault: $fault"
+        }
+        fail "[llength $faults] illegal macros"
+    }
+    puts "macros: [llength $macros] inside the core, on grid, fixed, no overlap"
+}
+
+# PIN KEEP-OUT
+# The box in front of the port-0 pins on the lower edge of the master, as
+# wide as those pins and the halo on each side, pin_keepout_depth deep.
+# That edge is the lower edge of the placed macro in R0 and MY, the upper
+# edge in MX and R180.
+proc pin_keepout {inst} {
+    set master [$inst getMaster]
+    set low {}
+    set high {}
+    foreach mterm [$master getMTerms] {
+        if {![regexp {^(din0|dout0|addr0|wmask0)} [$mterm getName]]} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box yMin] == 0 && [[$box getTechLayer] getName] eq "met4"} {
+                    if {$low eq "" || [$box xMin] < $low} {
+                        set low [$box xMin]
+                    }
+                    if {$high eq "" || [$box xMax] > $high} {
+                        set high [$box xMax]
+                    }
+                }
+            }
+        }
+    }
+    if {$low eq ""} {
+        fail "[$master getName] has no port-0 pins on met4 at its lower edge"
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+        lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
+    }
+    set left [expr {[$box xMin] + $low - [dbu $::macro_halo]}]
+    set right [expr {[$box xMin] + $high + [dbu $::macro_halo]}]
+    if {[$inst getOrient] in {R0 MY}} {
+        return [list $left [expr {[$box yMin] - [dbu $::pin_keepout_depth]}] $right [$box yMin]]
+    }
+    return [list $left [$box yMax] $right [expr {[$box yMax] + [dbu $::pin_keepout_depth]}]]
+}
+
+# SCAN MASTERS
+# Every flop has a scan flop of the same drive with the same pins plus SCD
+# and SCE (dfxtp to sdfxtp, edfxtp to sedfxtp).
+proc is_flop {master} {
+    return [regexp "^${::cell_prefix}e?df\[a-z\]+_\[0-9\]+\$" [$master getName]]
+}
+
+proc scan_master {master} {
+    set base [string range [$master getName] [string length $::cell_prefix] end]
+    set scan [[ord::get_db] findMaster ${::cell_prefix}s$base]
+    if {$scan eq "NULL"} {
+        fail "[$master getName] has no scan flop in the library"
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        lappend pins [$mterm getName]
+    }
+    set scan_pins {}
+    foreach mterm [$scan getMTerms] {
+        lappend scan_pins [$mterm getName]
+    }
+    if {[lsort [concat $pins SCD SCE]] ne [lsort $scan_pins]} {
+        fail "[$scan getName] has pins {$scan_pins}, not those of [$master getName] with SCD and SCE"
+    }
+    return $scan
+}
+
+proc is_scan_flop {master} {
+    return [regexp "^${::cell_prefix}se?df\[a-z\]+_\[0-9\]+\$" [$master getName]]
+}
+
+# NETLIST TRACING
+# Buffers and inverters that repair puts on a net are looked through.
+proc is_repeater {master} {
+    return [regexp "^${::cell_prefix}(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)\[a-z0-9\]*_\[0-9\]+\$" [$master getName]]
+}
+
+proc sinks_through_repeaters {net {ports_name ""}} {
+    if {$ports_name ne ""} {
+        upvar 1 $ports_name ports
+    }
+    set ports {}
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater [$inst getMaster]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend ports $bterm
+        }
+    }
+    return $sinks
+}
+
+# SYNCHRONIZERS
+# First stages by name, and in each reset synchronizer the flop whose
+# output feeds another flop of the same instance.
+proc sync_first_stages {} {
+    set first {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_flop [$inst getMaster]] && ![is_scan_flop [$inst getMaster]]} {
+            continue
+        }
+        set name [string map {/ .} [$inst getName]]
+        if {[regexp $::sync_first_stage_pattern $name]} {
+            lappend first $inst
+            continue
+        }
+        foreach prefix $::reset_sync_instances {
+            if {[string first "$prefix." $name] != 0} {
+                continue
+            }
+            set output [$inst findITerm Q]
+            if {[$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [sinks_through_repeaters [$output getNet]] {
+                if {[[$sink getMTerm] getName] eq "D" &&
+                    [string first "$prefix." [string map {/ .} [[$sink getInst] getName]]] == 0} {
+                    lappend first $inst
+                    break
+                }
+            }
+        }
+    }
+    return $first
+}

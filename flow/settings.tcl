@@ -1,0 +1,133 @@
+# DESIGN
+set design tcm_decoder
+set threads $::env(LAYOUT_THREADS)
+set netlist $::env(SYNTH_NETLIST)
+set func_sdc constraints/func.sdc
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+
+# KIT
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set slow_lib $::env(SLOW_LIB)
+set sram_lef $::env(SRAM_LEF_VIEW)
+set sram_lib $::env(SRAM_LIB_VIEW)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set site_name unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set cell_prefix sky130_fd_sc_hd__
+
+# Probe cells have shapes on every layer, and the low-power cells belong to
+# other supply domains. Clock buffers and inverters are kept for the clock
+# tree and delay cells for hold repair, as in synthesis.
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
+}
+
+# FLOORPLAN
+# Utilization counts every flop at the area of its scan flop, because the
+# flops are swapped after the floorplan.
+set utilization 0.48
+set aspect_ratio 2.0            ;# width over height, core and die
+
+# Die margins are whole sites and rows (44 sites, 4 rows), so the core is
+# not moved when it is snapped. The die is then 2:1 within 0.2%.
+set margin_x 20.24
+set margin_y 10.88
+
+# Macros by unit and bank
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_paths {
+    P0L u_points.u_low_0
+    P1L u_points.u_low_1
+    P2L u_points.u_low_2
+    P0H u_points.u_high_0
+    P1H u_points.u_high_1
+    P2H u_points.u_high_2
+    S0  u_survivor.u_bank_0
+    S1  u_survivor.u_bank_1
+    O0  u_output.u_bank_0
+    O1  u_output.u_bank_1
+}
+
+# Rows from west to east. Port-0 pins face the band: R0 or MY in the north
+# row, MX or R180 in the south row. Neighbours are mirrored so that the
+# control edges of P0/P1 and P2/S share a channel.
+set north_row {P0L MY P1L R0 P2L MY S0 R0 O0 MY}
+set south_row {P0H R180 P1H MX P2H R180 S1 MX O1 R180}
+
+set edge_gap 20.0               ;# macro to core edge, room for the port-1 ties
+set back_gap 15.0               ;# port-1 edges back to back
+set control_min 40.0            ;# narrowest control channel accepted
+set macro_halo 5.0
+
+# Taps
+# The sign-off rule asks for a tap within 15 um along both wells. Row pieces
+# shorter than the tap distance get none, so they are removed and narrow
+# gaps are blocked.
+set tap_distance 14.0
+
+# PINS
+set pin_layer_horizontal met3   ;# west and east edges
+set pin_layer_vertical met4     ;# south edge
+set pin_edges {
+    west  {in_*}
+    east  {out_*}
+    south {clk rst_n ring_* test_mode scan_en scan_in* scan_out*}
+}
+# clk and the ring go through the control channel that opens onto the
+# forward datapath, the other south pins through the second one.
+set clock_channel_pins {clk ring_*}
+
+# ROUTING LAYERS
+set signal_layers met1-met5
+set clock_layers met3-met5
+set power_layers {met4 met5}
+
+# POWER GRID
+# Block pins are on met5 only, at the ends of the horizontal straps on the
+# west and east edges. With 110 mW spread over the core (logic estimate
+# plus 5 mW for each SRAM) a met5 strap fed from both ends drops about
+# 0.44 mV times pitch over width, so 54.4 over 3.2 gives some 7.5 mV, under
+# half a percent of 1.8 V. The met4 straps and met1 rails add well under
+# 1 mV at these pitches, which leaves most of the 3% for the vias and for
+# an error in the power estimate.
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.6
+set met4_offset 13.8
+set met5_width 3.2
+set met5_pitch 54.4
+set met5_offset 27.2
+
+# No met4 strap comes within this distance of the port-0 pin edge of a
+# macro, across the span of its port-0 pins, to leave the pin escapes free.
+set pin_keepout_depth 20.0
+
+# SCAN
+set scan_chains 4
+set scan_clock clk              ;# clock of the flops at the chain ends
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_buffer sky130_fd_sc_hd__buf_4             ;# scan_en leaves
+set scan_branch_buffer sky130_fd_sc_hd__buf_8      ;# scan_en branches
+set scan_output_buffer sky130_fd_sc_hd__buf_2
+set scan_enable_fanout 16       ;# sinks per leaf buffer of the scan_en tree
+set scan_enable_branch 12       ;# buffers per buffer above the leaves
+
+# First stages of synchronizers never end a chain. They are the flops named
+# stage1, and in each reset synchronizer also the flop that feeds the other,
+# whatever its name.
+set sync_first_stage_pattern {(^|[./])stage1($|[.$\[])}
+set reset_sync_instances {u_core_reset u_ring_reset}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+set max_fanout 20
+set repair_margin 10            ;# percent of slew and load limits left for routing
+set max_displacement 50
