@@ -114,4 +114,76 @@ equiv-synth: $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
 	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_DIR)/layout)
 
+# SCAN AND RESET SIMULATION
+# Both checks run in the simulator with the kit's cell models and a copy of
+# the SRAM model that doesn't print every access. Flops get 1 ns from clock
+# to Q (UNIT_DELAY). With none, a flop behind a clock gate or the ring clock
+# mux could take, in the same time step, the value that its neighbour on the
+# bare clock has just loaded.
+POPPY            ?= poppy
+SIM_DIR          := build/scan
+SIM_NETLIST      ?= build/layout/place.v
+SIM_CHAIN_REPORT ?= build/layout/scan_chains.rpt
+SIM_SEED         ?= 1
+SIM_SRAM_MODEL   := $(SIM_DIR)/$(SRAM_NAME).v
+POPPY_SIM        := $(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+                    -DFUNCTIONAL '-DUNIT_DELAY=\#1' $(HD_DIR)/verilog/primitives.v \
+                    -v $(HD_DIR)/verilog/sky130_fd_sc_hd.v $(SIM_SRAM_MODEL)
+
+$(SIM_SRAM_MODEL): $(SRAM_DIR)/verilog/$(SRAM_NAME).v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< >$@.new
+	@grep -q 'parameter VERBOSE = 0 ;' $@.new || (echo "$<: no VERBOSE parameter found"; exit 1)
+	@mv -f $@.new $@
+
+# $(call scan_sim,NETLIST,LOG) leaves the exit status in the shell variable
+# status. The chains must hold every flop of the netlist.
+define scan_sim
+flops=$$(grep -cE '^ *sky130_fd_sc_hd__[a-z]*df[a-z]*_[0-9]+ ' $(1)); \
+	$(POPPY_SIM) --top scan_shift_tb $(1) tests/scan/scan_shift_tb.sv \
+	+chains=$(SIM_CHAIN_REPORT) +flops=$$flops +seed=$(SIM_SEED) >$(2) 2>&1; \
+	status=$$?; grep -E '^(chain |scan shift|FAIL|ERROR|FATAL)' $(2) || tail -20 $(2)
+endef
+
+# $(call reset_check,SOURCES,LOG) leaves the exit status in status.
+define reset_check
+$(POPPY_SIM) --top reset_check_tb $(1) tests/reset/reset_check_tb.sv >$(2) 2>&1; \
+	status=$$?; grep -E '^(reset check|FAIL|ERROR|FATAL)' $(2) || tail -20 $(2)
+endef
+
+.PHONY: scan-sim scan-sim-broken reset-check reset-check-broken reset-check-netlist
+scan-sim: $(SIM_NETLIST) $(SIM_SRAM_MODEL)
+	@$(call scan_sim,$(SIM_NETLIST),$(SIM_DIR)/scan_sim.log); exit $$status
+
+# The copy swaps the scan data of a flop in chain 0 and one in chain 1, so
+# those two must fail and the others pass.
+scan-sim-broken: $(SIM_NETLIST) $(SIM_SRAM_MODEL)
+	python3 tests/scan/damage_netlist.py $(SIM_NETLIST) $(SIM_CHAIN_REPORT) 0 1 $(SIM_DIR)/damaged.v
+	@$(call scan_sim,$(SIM_DIR)/damaged.v,$(SIM_DIR)/scan_sim_broken.log); \
+	if [ $$status -eq 0 ]; then echo "the damaged netlist passed the scan shift"; exit 1; fi; \
+	for result in "0 FAIL" "1 FAIL" "2 PASS" "3 PASS"; do \
+		grep -q "^chain $$result:" $(SIM_DIR)/scan_sim_broken.log || \
+			{ echo "expected chain $$result on the damaged netlist"; exit 1; }; \
+	done; echo "the damaged netlist failed as expected"
+
+reset-check: $(SIM_SRAM_MODEL)
+	@$(call reset_check,$(RTL_FILES),$(SIM_DIR)/reset_check.log); exit $$status
+
+# The copy of the output unit loses the reset of out_eos.
+RESET_BROKEN_RTL := $(SIM_DIR)/broken/tcm_output.sv
+
+reset-check-broken: $(SIM_SRAM_MODEL)
+	@mkdir -p $(dir $(RESET_BROKEN_RTL))
+	sed "/^ *out_eos <= 1'b0;$$/d" rtl/tcm_output.sv >$(RESET_BROKEN_RTL)
+	@test "$$(diff rtl/tcm_output.sv $(RESET_BROKEN_RTL) | grep -c '^<')" = 1 || \
+		{ echo "the reset of out_eos was not found in rtl/tcm_output.sv"; exit 1; }
+	@$(call reset_check,$(patsubst rtl/tcm_output.sv,$(RESET_BROKEN_RTL),$(RTL_FILES)),$(SIM_DIR)/reset_check_broken.log); \
+	if [ $$status -eq 0 ]; then echo "the broken copy passed the reset check"; exit 1; fi; \
+	grep -q '^FAIL out_eos ' $(SIM_DIR)/reset_check_broken.log || \
+		{ echo "the broken copy failed, but not on out_eos"; exit 1; }; \
+	echo "the broken copy failed as expected"
+
+reset-check-netlist: $(SIM_NETLIST) $(SIM_SRAM_MODEL)
+	@$(call reset_check,$(SIM_NETLIST),$(SIM_DIR)/reset_check_netlist.log); exit $$status
+
 .DEFAULT_GOAL := $(tools_default_goal)
