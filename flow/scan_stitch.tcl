@@ -77,17 +77,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
 
     # Both ends sit on flops of the core clock, so that scan_in and scan_out
-    # are core paths in operation, and the last flop is no synchronizer
-    # first stage. The nearest flop that qualifies is moved to each end.
+    # are core paths in operation. The last flop is no synchronizer first
+    # stage and has an asynchronous reset, so that scan_out is known after
+    # reset. The nearest flop that qualifies is moved to each end.
     set index [llength $ordered]
     while {[incr index -1] >= 0} {
         set inst [lindex $ordered $index]
-        if {[dict exists $core_flops $inst] && $inst ni $first_stages} {
+        if {[dict exists $core_flops $inst] && $inst ni $first_stages
+            && [$inst findITerm RESET_B] ne "NULL"} {
             break
         }
     }
     if {$index < 0} {
-        fail "chain $chain has no flop of $scan_clock to end on"
+        fail "chain $chain has no flop of $scan_clock with a reset to end on"
     }
     set ordered [concat [lreplace $ordered $index $index] [list $inst]]
     set index -1

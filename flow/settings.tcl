@@ -131,3 +131,26 @@ set place_seed 1
 set max_fanout 20
 set repair_margin 10            ;# percent of slew and load limits left for routing
 set max_displacement 50
+
+# CORNERS
+# Hold is repaired at the fast corner. The SRAMs have a typical view only,
+# which serves both corners.
+set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
+set clock_max_skew 0.15
+set clock_max_slew 0.25
+set hold_margin 0.10
+
+# Every clock net above the leaf level runs on met4 and met5 at twice the
+# minimum width, with twice the spacing.
+set trunk_layers met4-met5
+set trunk_rule clock_trunk
+set trunk_width_factor 2
+
+# GLOBAL ROUTE
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30           ;# percent below the antenna ratio limits
