@@ -60,7 +60,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=noisy +seed=1",
+      "+test=noisy +seed=2",
+      "+test=constellations",
+      "+test=lengths",
+      "+test=framing",
+      "+test=ring",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",
