@@ -9,7 +9,7 @@
 #   RTL_FILES      design sources from design.json
 #   SYNTH_NETLIST  synthesized netlist
 #   SYNTH_STAGES   inner stages of synthesis for the equivalence check
-#   EQUIV_NETLIST  netlist that 'make equiv' proves, build/layout/place.v by default
+#   EQUIV_NETLIST  netlist that 'make equiv' proves, the placed netlist of LAYOUT_DIR by default
 #   content_stamp  recipe for a stamp that changes only with the content of its prerequisites
 
 # PROVIDED TARGETS
@@ -91,7 +91,7 @@ synth: $(SYNTH_NETLIST)
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so each run works in the resolved folder with its inputs in in/.
 # Scan outputs are taken off both sides, and scan_en is held at 0 by the job.
-EQUIV_NETLIST ?= build/layout/place.v
+EQUIV_NETLIST ?= $(or $(LAYOUT_DIR),build/layout)/place.v
 EQUIV_DIR     ?= build/equiv
 
 define run_equiv
@@ -122,8 +122,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
 # bare clock has just loaded.
 POPPY            ?= poppy
 SIM_DIR          := build/scan
-SIM_NETLIST      ?= build/layout/place.v
-SIM_CHAIN_REPORT ?= build/layout/scan_chains.rpt
+SIM_NETLIST      ?= $(or $(LAYOUT_DIR),build/layout)/place.v
+SIM_CHAIN_REPORT ?= $(or $(LAYOUT_DIR),build/layout)/scan_chains.rpt
 SIM_SEED         ?= 1
 SIM_SRAM_MODEL   := $(SIM_DIR)/$(SRAM_NAME).v
 POPPY_SIM        := $(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
