@@ -130,8 +130,10 @@ Data bits of a step
    A step has the bits u1 to u(x'+y-1), with x' = x, or x' = 2 for a zero-bit
    tone A. The bits that are forced (u1 and u3 of a zero-bit step, u1
    and u2 of the last two steps) are removed, and the rest, in ascending order,
-   are the step's data bits. A step has at most 29 data bits. Every symbol has
-   at least one data bit, because bit u3 of its last step is never forced.
+   are the step's data bits. A step has at most 29 data bits. A two-step
+   symbol whose first step has a zero-bit tone A loses u1, u2 and u3 there, so
+   that step can carry no data bit. Every symbol has at least one data bit,
+   because bit u3 of its last step is never forced.
 
 Constellations
 --------------
@@ -206,8 +208,9 @@ The 3-bit constellation has its own table:
      - (-1, -1)
      - 3
 
-The transmitter scales points by 16, because received I and Q values are
-13-bit two's complement numbers with 4 fraction bits (-256 to 255.9375 units).
+X is sent as I and Y as Q. The transmitter scales points by 16, because
+received I and Q values are 13-bit two's complement numbers with 4 fraction
+bits (-256 to 255.9375 units).
 
 Slicing and distances
 ---------------------
@@ -224,8 +227,10 @@ Per-dimension slice
    When two are equally near, the one nearer zero is taken. After the clamp
    this point always lies in the constellation and is at most 2 units away.
    The 3-bit constellation is sliced as a whole instead: the nearer of the
-   coset's two points by the distance below, the upper row of the table on a
-   tie.
+   coset's two points by the quantized distance below, the upper row of the
+   table on a tie. Because each dimension saturates at Dmax, both points of
+   coset 1 or 3 can read the same distance for a coordinate at or below -3,
+   and the upper row is then taken although the other point is nearer.
 
 Quantized distance
    With the distance e in sixteenths of a unit (0 to 32, or 0 to 96 for 3
@@ -249,8 +254,9 @@ Arithmetic and the sizing parameter
 -----------------------------------
 
 ``DIST_BITS`` is the squared-distance precision per dimension. It may be 6 to
-9 and is set in the package ``tcm_pkg`` after the first synthesis. State
-metrics are MW = DIST_BITS + 4 bits wide and wrap modulo 2^MW.
+9 and is set in the package ``tcm_pkg``. It is 8, the value whose placed cell
+count came nearest the planned 35,000 cells (29,753 cells in run trial-01).
+State metrics are MW = DIST_BITS + 4 = 12 bits wide and wrap modulo 2^MW.
 
 - Subset metrics lie between 0 and 2 Dmax, so their spread in one step is at
   most 2 Dmax.
@@ -521,8 +527,13 @@ Floorplan
 
 The outline is a 2:1 rectangle. Utilization counts the standard-cell area
 after scan insertion plus the macro area, over the core, and is 48% at the
-floorplan. The plan's estimate of 0.33 mm2 of cells and 2.85 mm2 of macros
-gives a core of about 3.65 mm x 1.83 mm. The outline is fixed at RTL freeze.
+floorplan. The ten macros take 10 x 683.1 x 416.54 um = 2.845 mm2. The
+synthesized netlist takes 0.265 mm2 with every flop counted at its scan
+flop's area (run trial-02), so the core is (2.845 + 0.265) / 0.48 = 6.48 mm2,
+or 3601.34 x 1800.64 um on the placement grid. The die adds a margin of
+20.24 um on the west and east sides and 10.88 um on the north and south
+sides, whole sites and rows, for 3641.82 x 1822.40 um. The outline is fixed at
+RTL freeze.
 
 .. code-block:: text
 
@@ -537,7 +548,9 @@ gives a core of about 3.65 mm x 1.83 mm. The outline is fixed at RTL freeze.
   Every gap is at least 15 um, under a placement blockage where it is too
   narrow for tapped rows. Neighbours are mirrored so that their control pins
   share one wider channel. Every macro keeps about 20 um to the core edge for
-  the port-1 ties on its outer edge.
+  the port-1 ties on its outer edge. With the core above, each row has
+  3601.34 - 5 x 683.1 = 185.8 um to spare: 2 x 20.24 um at the ends, two back
+  gaps of 15.18 um and two control channels of 57.5 um.
 - The logic sits in the band in data-flow order from west to east. The
   forward datapath sits between the received-point columns and the survivor
   column, and the compare array is kept at a lower local density than the

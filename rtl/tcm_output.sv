@@ -234,21 +234,17 @@ module tcm_output (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_eos <= 1'b0;
+      out_data <= '0;
       drain_done <= 1'b0;
     end else begin
       drain_done <= out_valid & out_ready & out_eos;
       if (load) begin
         out_valid <= 1'b1;
         out_eos <= fifo[read_ptr[2:0]][32];
+        out_data <= fifo[read_ptr[2:0]][31:0];
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge drain_clk) begin
-    if (load) begin
-      out_data <= fifo[read_ptr[2:0]][31:0];
     end
   end
 

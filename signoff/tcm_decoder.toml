@@ -44,3 +44,8 @@ output_ns = [0.0, 20.0]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# MACRO PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
+reason = "the SRAM view is typical only and characterized to 0.04 ns of input slew, which no cell meets at the slow corner; these pins are held to the constraints' 0.75 ns"
