@@ -1,10 +1,16 @@
 include = "signoff/tcm_decoder.limits.toml"
 design = "design.json"
 
+# A trial run on an earlier stage or other folders: -D stage=place -D layout=DIR -D synth=DIR
+[vars]
+synth = "build/synth"
+layout = "build/layout"
+stage = "final"
+
 [files]
-synth = "build/synth/tcm_decoder.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/tcm_decoder.v"
+def = "$layout/$stage.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -49,3 +55,43 @@ load_ff = 10
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
 reason = "the SRAM view is typical only and characterized to 0.04 ns of input slew, which no cell meets at the slow corner; these pins are held to the constraints' 0.75 ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.enable_ack", "u_ring.enable_request", "u_ring.snapshot_ack", "u_ring.snapshot_request"]
+reason = "toggle request and acknowledge of the enable and snapshot handshakes, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "outside reset pins, each released through its own two-flop reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets as timed inputs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_hold", "u_ring.enable_hold"]
+to = ["u_ring.shadow", "u_ring.enables"]
+reason = "hold registers without reset, read only after the acknowledge toggle has crossed, and not changed again until the next request has crossed"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low"
+
+# Synthesis simplifies the next-state logic of the gated forward and
+# traceback units with states that can't occur after reset, so their
+# registers are not equal one by one; the equivalence checker proves the
+# whole netlist equal to the RTL from reset.
+[[retimed]]
+registers = ["u_bmu.*", "u_smu.*", "u_cmp.*", "u_tbu.*"]
+reason = "next-state logic simplified by synthesis with states unreachable from reset; proved equal from reset by the equivalence check of make equiv"
