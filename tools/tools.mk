@@ -12,6 +12,8 @@
 #   EQUIV_NETLIST  netlist that 'make equiv' proves, the placed netlist of LAYOUT_DIR by default
 #   content_stamp  recipe for a stamp that changes only with the content of its prerequisites
 
+#   TRUNK_ROUTING_TCL  hook that holds the clock trunk nets to met4 and met5
+
 # PROVIDED TARGETS
 #   views, synth, equiv-synth, equiv
 
@@ -23,6 +25,11 @@ GATESYN      ?= gatesyn
 PNR_EXE      ?= laypnr
 EQCHECK      ?= eqcheck
 TOOL_THREADS ?= 4
+
+# The place-and-route tool drops set_routing_layers -clock for the nets
+# above the leaves, so the clock tree stage sources this hook for them.
+TRUNK_ROUTING_TCL ?= tools/trunk_routing.tcl
+export TRUNK_ROUTING_TCL
 
 # KIT
 PDK_ROOT  ?= /opt/pdk
