@@ -95,3 +95,75 @@ TEST_STEPS := ci check-damaged margins scan-sim scan-sim-broken reset-check rese
 
 test: $(TEST_STEPS)
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
+
+# CLOCK TREE, ROUTING AND GDS
+# FAST_LIB is the fast corner that the settings name beside SLOW_LIB.
+# TRUNK_ROUTING_TCL (from the make include) keeps the trunk nets on their
+# layers.
+FAST_LIB          := $(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl $(TRUNK_ROUTING_TCL)
+CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+.PHONY: cts grt drt finish gds final-picture check-trunk check-trunk-damaged final
+
+cts: place
+	$(call layout_stage,cts,cts,$(LAYOUT_DIR)/place.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.rpt)
+	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/cts.rpt
+
+grt: cts
+	$(call layout_stage,grt,route_global,$(LAYOUT_DIR)/cts.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/grt.odb $(LAYOUT_DIR)/grt.def $(LAYOUT_DIR)/grt.rpt)
+	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/grt.rpt
+
+drt: grt
+	$(call layout_stage,route,route_detail,$(LAYOUT_DIR)/grt.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/route.rpt)
+	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/route.rpt
+
+finish: drt
+	$(call layout_stage,final,finish,$(LAYOUT_DIR)/route.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt)
+	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/final.rpt
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: finish ;
+
+gds: finish
+	@tclsh flow/stage.tcl -name gds -dir $(LAYOUT_DIR) \
+		-in "flow/gds.py $(LAYOUT_DIR)/final.def $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_VIEW) $(CELL_GDS) $(SRAM_GDS)" \
+		-out $(LAYOUT_DIR)/final.gds \
+		-- python3 flow/gds.py --def $(LAYOUT_DIR)/final.def --tech $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_VIEW) --gds $(CELL_GDS) $(SRAM_GDS) \
+		--top tcm_decoder --out $(LAYOUT_DIR)/final.gds
+
+final-picture: finish
+	@tclsh flow/stage.tcl -name final_picture -dir $(LAYOUT_DIR) \
+		-in "flow/settings.tcl flow/picture.tcl $(LAYOUT_DIR)/final.def" -out $(LAYOUT_DIR)/final.png \
+		-- env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD_EXE) -exit flow/picture.tcl
+
+# TRUNK CHECK
+# $(call trunk_check,DEF,LOG) leaves the exit status of the check in the
+# shell variable status.
+define trunk_check
+CHECK_DEF=$(1) $(PNR_EXE) -exit flow/check_trunk.tcl >$(LAYOUT_DIR)/logs/$(2).log 2>&1; \
+	status=$$?; grep -E '^(trunk|PASS|FAIL|ERROR)|^  ' $(LAYOUT_DIR)/logs/$(2).log
+endef
+
+check-trunk: finish
+	@$(call trunk_check,$(LAYOUT_DIR)/final.def,check_trunk); exit $$status
+
+# The check must fail on a copy of the routed design with one trunk segment
+# moved to met3.
+check-trunk-damaged: finish
+	tclsh flow/damage_trunk.tcl $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/trunk_damaged.def
+	@$(call trunk_check,$(LAYOUT_DIR)/trunk_damaged.def,check_trunk_damaged); \
+	if [ $$status -eq 0 ]; then echo "the damaged copy passed the trunk check"; exit 1; fi
+
+final: gds final-picture check-trunk check-trunk-damaged
+
+# SIGN-OFF
+# The whole design to GDS, the project's own checks on the routed netlist,
+# then the sign-off itself.
+.PHONY: signoff
+signoff: final margins
+	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tcm_decoder

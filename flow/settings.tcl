@@ -132,25 +132,45 @@ set max_fanout 20
 set repair_margin 10            ;# percent of slew and load limits left for routing
 set max_displacement 50
 
-# CORNERS
+# CORNERS AND MODES
 # Hold is repaired at the fast corner. The SRAMs have a typical view only,
-# which serves both corners.
+# which serves both corners. From the clock tree on, the shift mode is
+# timed beside func, because its scan and reset paths have hold and
+# removal checks of their own.
 set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set shift_sdc constraints/shift.sdc
 
 # CLOCK TREE
+set clock_ports {clk ring_clk}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 set clock_max_skew 0.15
-set clock_max_slew 0.25
+set clock_max_slew 0.23         ;# ns at ss_100C_1v60, some 140 ps at typical
+set clock_buffer_distance 400   ;# um
 set hold_margin 0.10
+set port_buffer sky130_fd_sc_hd__buf_4
 
 # Every clock net above the leaf level runs on met4 and met5 at twice the
-# minimum width, with twice the spacing.
+# least width. Spacing is left at the layer's own, because twice the
+# spacing on met5 made the router taper long pieces of the trunk.
 set trunk_layers met4-met5
 set trunk_rule clock_trunk
 set trunk_width_factor 2
+set stub_reach 10.0             ;# um around a pin for the drop from met4, its jogs and tapers
+set stub_length 15.0            ;# um, longest piece that counts as a pin stub
 
 # GLOBAL ROUTE
+# The slow corner's largest RC reads wires some 11% over the rules the flow
+# extracts with, which makes wire slews some 20% longer.
+set route_repair_margin 20      ;# percent of slew and load limits
+set max_wire_length 500         ;# um
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30           ;# percent below the antenna ratio limits
+
+# DETAILED ROUTE
+set trunk_reroute_rounds 10
+set antenna_buffer sky130_fd_sc_hd__buf_8   ;# takes long wires off macro pins
+
+# FINISH
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

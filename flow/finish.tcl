@@ -1,0 +1,104 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# READ
+read_db $layout_dir/route.odb
+set_thread_count $threads
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+set ::clock_tree_built 1
+set_mode func
+read_checked_sdc $func_sdc
+set_mode shift
+define_scene shift_slow -mode shift -liberty [list $slow_lib $sram_lib]
+define_scene shift_fast -mode shift -liberty [list $fast_lib $sram_lib]
+read_checked_sdc $shift_sdc
+set_mode func
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+
+# FILL
+# Fill cells carry the rails alone, so they can't break spacing to the
+# routed wires.
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_macros
+if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+
+# CHECKS
+tee -variable drc_log [list detailed_route -check_only -output_drc $layout_dir/final_drc.rpt]
+if {![regexp {Number of violations = (\d+)} $drc_log -> violations]} {
+    fail "the router's check gave no count of violations"
+}
+if {$violations > 0} {
+    fail "$violations router violations, listed in $layout_dir/final_drc.rpt"
+}
+set antennas [check_antennas]
+if {$antennas > 0} {
+    fail "$antennas antenna violations"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fail "check_power_grid -net $net: $message"
+    }
+}
+
+# SAVE
+# The database is written before extraction, which drops the router's
+# patches. Taps and fill are left out of the netlist.
+save_stage final
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $layout_dir/final.v
+
+# REPORTS
+set spef $layout_dir/final.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set report $layout_dir/final.rpt
+set channel [open $report w]
+puts $channel [format "setup at slow: WNS %.3f ns, TNS %.3f ns" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+puts $channel [format "hold at fast: WNS %.3f ns, TNS %.3f ns" \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+puts $channel [format "shift hold and removal: WNS %.3f ns at slow, %.3f ns at fast" \
+    [sta::worst_slack -min -corner shift_slow] [sta::worst_slack -min -corner shift_fast]]
+foreach clock [all_clocks] {
+    puts $channel [format "%s mean arrival: %.3f ns slow, %.3f ns fast" [get_name $clock] \
+        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+puts $channel "router violations: $violations"
+puts $channel "antenna violations: $antennas"
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        dict incr counts macros
+    } elseif {$master eq $tap_master} {
+        dict incr counts taps
+    } elseif {$master in $fill_cells} {
+        dict incr counts fill
+    } else {
+        dict incr counts cells
+    }
+}
+puts $channel [format "standard cells %d, taps %d, fill %d, macros %d" \
+    [dict get $counts cells] [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
+close $channel
+foreach command {
+    {report_clock_latency -corner slow -digits 3}
+    {report_clock_latency -corner fast -digits 3}
+    {report_clock_skew -corner slow -digits 3}
+    {report_clock_skew -corner fast -hold -digits 3}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    report_design_area
+} {
+    tee -append -file $report $command
+}
+tee -file $layout_dir/final_paths.rpt {report_checks -path_delay min_max -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout}}
