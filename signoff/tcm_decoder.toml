@@ -1,5 +1,6 @@
 include = "signoff/tcm_decoder.limits.toml"
 design = "design.json"
+patience = 2
 
 # A trial run on an earlier stage or other folders: -D stage=place -D layout=DIR -D synth=DIR
 [vars]
@@ -12,8 +13,11 @@ synth = "$synth/tcm_decoder.v"
 def = "$layout/$stage.def"
 gds = "$layout/final.gds"
 
+# The layout uses a run-time copy of the SRAM's LEF that gives every input
+# pin an antenna gate area, which the kit's LEF leaves out (make views).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
