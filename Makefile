@@ -102,7 +102,8 @@ test: $(TEST_STEPS)
 # layers.
 FAST_LIB          := $(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl $(TRUNK_ROUTING_TCL)
+ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl $(TRUNK_ROUTING_TCL) \
+                $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -166,4 +167,4 @@ final: gds final-picture check-trunk check-trunk-damaged
 .PHONY: signoff
 signoff: final margins
 	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tcm_decoder
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder

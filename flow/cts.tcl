@@ -93,7 +93,7 @@ foreach inst [clock_cells] {
 # TREE
 # The skew limit keeps the tree balanced, because the port budgets count
 # from the mean arrival and leave no room for skew spent on paths.
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
@@ -155,7 +155,7 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"

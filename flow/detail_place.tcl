@@ -16,7 +16,7 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 # LEGALIZE
 # A tie cell that abuts some cells breaks npc.2, so it keeps a site free on
 # both sides.
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"

@@ -57,7 +57,7 @@ write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $layout_dir/
 
 # REPORTS
 set spef $layout_dir/final.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
 read_spef $spef
 set report $layout_dir/final.rpt

@@ -70,7 +70,7 @@ if {[llength $leftover] > 0} {
         insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $pin_name] \
             -location [list [microns $x] [microns $y]] -buffer_name antenna_buffer -net_name antenna_net
     }
-    set_placement_padding -masters $tie_master -left 1 -right 1
+    set_placement_padding -masters $padded_masters -left 1 -right 1
     detailed_placement -max_displacement $max_displacement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -80,13 +80,13 @@ if {[llength $leftover] > 0} {
 # SLEW ON ROUTED WIRES
 # Some nets come out of detailed routing slower than their global routes
 # promised, mostly at macro pins. They are repaired once more on extracted
-# wires, with the margin of the global route.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# wires.
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/route_pre.spef
 read_spef $layout_dir/route_pre.spef
 global_route -start_incremental
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -case_ports
-set_placement_padding -masters $tie_master -left 1 -right 1
+repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -138,7 +138,7 @@ save_stage route
 
 # REPORTS
 set spef $layout_dir/route.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $spef
 read_spef $spef
 set report $layout_dir/route.rpt

@@ -42,7 +42,7 @@ repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
     -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"

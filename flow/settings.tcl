@@ -15,6 +15,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set site_name unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+# conb_1 and and2_0 break the npc.2 spacing rule against some neighbours
+# (the sign-off's DRC found eight markers, each on the left edge of an
+# and2_0), so both get a site of padding on each side at every legalization.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set cell_prefix sky130_fd_sc_hd__
 
 # Probe cells have shapes on every layer, and the low-power cells belong to
@@ -164,11 +168,20 @@ set stub_length 15.0            ;# um, longest piece that counts as a pin stub
 # The slow corner's largest RC reads wires some 11% over the rules the flow
 # extracts with, which makes wire slews some 20% longer.
 set route_repair_margin 20      ;# percent of slew and load limits
+# Routed wires are extracted with the kit's rules for the slow corner's
+# largest RC, the ones that sign-off times with, so that the last slew repair
+# sees the slews that sign-off reads.
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set max_wire_length 500         ;# um
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30           ;# percent below the antenna ratio limits
 
 # DETAILED ROUTE
+# After detailed routing the sign-off's extraction read a 381 um net with
+# 0.117 pF where the flow's read 0.070 pF, mostly coupling, and its slew
+# 0.85 ns where the flow's read 0.52 ns. The last repair on routed wires
+# therefore keeps a 40% margin on slew and load.
+set extracted_repair_margin 40  ;# percent of slew and load limits
 set trunk_reroute_rounds 10
 set antenna_buffer sky130_fd_sc_hd__buf_8   ;# takes long wires off macro pins
 
