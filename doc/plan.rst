@@ -571,3 +571,41 @@ Power and clock distribution
   band on met5 and drops on met4 to the leaf buffers. Every clock net above
   the leaf level is routed on met4 and met5 only, at twice minimum width.
   Met4 straps leave the trunk's tracks and the macros' pin areas free.
+
+Sign-off
+--------
+
+The block is one flat level, so its flat timing is the sign-off's own timing
+of the routed design: every path, across every unit, is timed in one session
+for each mode and corner with extracted parasitics. The sign-off reads the
+constraints of both modes with the aged derates above. The project's own
+checks cover what the sign-off does not measure: the constraint margins
+(``make margins``), the floorplan and scan targets (``make check``), the clock
+trunk coverage (``make check-trunk``), a scan shift simulation through every
+chain and a four-state reset simulation (``make scan-sim``,
+``make reset-check-netlist``). ``make signoff`` rebuilds the design from the
+RTL to GDS and runs all of them and the sign-off.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit cc74c6b. From then on an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit. The outline is fixed with it, from the 48% rule on the netlist of
+run trial-02:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 3601.34
+     - 1800.64
+     - 6,484,717
+   * - die
+     - 3641.82
+     - 1822.40
+     - 6,636,853

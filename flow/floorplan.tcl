@@ -50,6 +50,8 @@ set site_width [microns [$site getWidth]]
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+puts [format "48%% rule: core %.2f x %.2f um" $core_width $core_height]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

@@ -37,6 +37,10 @@ set dont_use_cells {
 set utilization 0.48
 set aspect_ratio 2.0            ;# width over height, core and die
 
+# The core was fixed at RTL freeze from the 48% rule on the netlist of run
+# trial-02, in whole rows and sites. It is never enlarged.
+set frozen_core {3601.34 1800.64}   ;# um
+
 # Die margins are whole sites and rows (44 sites, 4 rows), so the core is
 # not moved when it is snapped. The die is then 2:1 within 0.2%.
 set margin_x 20.24
