@@ -165,6 +165,6 @@ final: gds final-picture check-trunk check-trunk-damaged
 # The whole design to GDS, the project's own checks on the routed netlist,
 # then the sign-off itself.
 .PHONY: signoff
-signoff: final margins
+signoff: final check margins
 	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder

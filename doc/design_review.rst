@@ -60,16 +60,16 @@ First review
      - high
      - No two macros abut. Every gap is at least 15 um, under a placement
        blockage where it is too narrow for tapped rows.
-     - the floorplan check in CI (gaps, orientation, pin sides), then the
-       routing and LVS checks of the first full pass
+     - the floorplan check in CI (gaps, orientation, pin sides), and the
+       sign-off's routing and LVS checks, which passed in run trial-04
    * - R6. At ss_100C_1v60 no cell meets the SRAM's 0.04 ns limit on the
        address and mask pins, so repair stops on them.
      - medium
      - The pins are listed as macro-pin cases held to the constraints' 0.75 ns,
        and the flow reads a run-time copy of the Liberty without the limit. The
        byte mask is tied high.
-     - the electrical check of the first full pass, with the macro-pin list in
-       the sign-off configuration
+     - the sign-off's electrical check with the macro-pin list in its
+       configuration, which passed in run trial-04 (220 pins held to 0.75 ns)
    * - Figures. The plan took 0.9 ns for a scan flop's clock-to-output and
        setup, counted the 24-port load at a different margin, and gave the
        start penalty without its lower bound.
@@ -99,8 +99,9 @@ Second review
        cells) and the 0.40 ns limit on clock nets, and the sign-off's timing
        and electrical checks read those constraints. A project check holds
        the constraint files to these values.
-     - the sign-off's setup and electrical checks; the project's constraint
-       check in CI
+     - the sign-off's setup and electrical checks (run trial-04); the
+       project's constraint check in CI, which fails on a copy without the
+       aging derate
    * - S2. A port with an odd number of loaded tones starts each symbol with a
        zero-bit tone A, which the plan counted as a framing error, so every
        symbol of that port was dropped.
@@ -117,7 +118,8 @@ Second review
      - The ``shift`` constraints hold ``test_mode`` at 1 and leave ``scan_en``
        free, with no exception between the domains, so capture paths are timed
        at 50 ns.
-     - the sign-off's setup and hold checks in mode ``shift``
+     - the sign-off's setup and hold checks in mode ``shift``, which passed
+       in run trial-04 (worst hold +0.075 ns at ff_n40C_1v95)
    * - S4. Both tones carry 3 bits and are received at (3, -1). Coset 2 is 4
        units away in X, so its square overflows the 8-bit distance and the
        candidate spread reaches 2,295, beyond the 2,047 that the modulo

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow. Slacks are at ss_100C_1v60 with the
-constraints' derates and uncertainty, before the clock tree (ideal clocks).
-Hold, overflow and router DRC need a clock tree and routing, which these runs
-did not reach. Cell counts leave out taps, and area is standard-cell area
-without the SRAMs.
+Each row is one run of the flow. Setup slacks are at ss_100C_1v60 and hold
+slacks at ff_n40C_1v95, with the constraints' derates and uncertainty. Before
+the clock tree they are with ideal clocks, and in the sign-off runs with
+extracted parasitics in both modes. Cell counts leave out taps and fill, and
+area is standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +70,33 @@ without the SRAMs.
      - not run
      - 29,754
      - 265,121 at scan-flop areas
+   * - trial-03
+     - 0028e0b
+     - GDS, full sign-off
+     - +1.329
+     - 0
+     - +0.076
+     - 0
+     - 8 (npc.2)
+     - 32,970
+     - 316,569
+   * - trial-04
+     - 3f000cc
+     - GDS, full sign-off, SIGNOFF PASS
+     - +1.267
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 33,566
+     - 320,399
 
 Records
 -------
 
 - ``trial-01-dist-bits.rst``: the choice of DIST_BITS.
 - ``trial-02-placement.rst``: the first placement of the full design.
+- ``trial-03-first-signoff.rst``: the first full pass to GDS and sign-off.
+- ``trial-04-signoff.rst``: the second full sign-off, which passed.
+
+``signoff.csv`` holds the figures that the sign-off recorded in trial-04.
