@@ -47,6 +47,44 @@ proc read_checked_sdc {file} {
     }
 }
 
+# CORNERS AND MODES
+# Both corners of the func mode, and the shift mode in scenes of its own,
+# for the stages from the clock tree on.
+proc read_corners {} {
+    global slow_lib fast_lib sram_lib
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner slow $sram_lib
+    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast $sram_lib
+}
+
+proc read_both_modes {} {
+    global slow_lib fast_lib sram_lib func_sdc shift_sdc
+    set ::clock_tree_built 1
+    set_mode func
+    read_checked_sdc $func_sdc
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [list $slow_lib $sram_lib]
+    define_scene shift_fast -mode shift -liberty [list $fast_lib $sram_lib]
+    read_checked_sdc $shift_sdc
+    set_mode func
+}
+
+# STAGE REPORT
+proc write_timing_summary {channel} {
+    puts $channel [format "setup at slow: WNS %.3f ns, TNS %.3f ns" \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+    puts $channel [format "hold at fast: WNS %.3f ns, TNS %.3f ns" \
+        [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+    puts $channel [format "shift hold and removal: WNS %.3f ns at slow, %.3f ns at fast" \
+        [sta::worst_slack -min -corner shift_slow] [sta::worst_slack -min -corner shift_fast]]
+    foreach clock [all_clocks] {
+        puts $channel [format "%s mean arrival: %.3f ns slow, %.3f ns fast" [get_name $clock] \
+            [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+    }
+}
+
 proc check_constraints {} {
     tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks}
     puts -nonewline $report

@@ -19,11 +19,7 @@ proc clock_cells {} {
 # READ
 read_db $layout_dir/place.odb
 set_thread_count $threads
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fast $sram_lib
+read_corners
 set_mode func
 read_checked_sdc $func_sdc
 set block [ord::get_db_block]
@@ -136,13 +132,7 @@ set_dont_touch [get_cells [lmap inst [clock_cells] {$inst getName}]]
 # CONSTRAINTS AFTER THE TREE
 # The port delays are read again against the mean arrival of the tree, and
 # the shift mode joins with scenes of its own.
-set ::clock_tree_built 1
-read_checked_sdc $func_sdc
-set_mode shift
-define_scene shift_slow -mode shift -liberty [list $slow_lib $sram_lib]
-define_scene shift_fast -mode shift -liberty [list $fast_lib $sram_lib]
-read_checked_sdc $shift_sdc
-set_mode func
+read_both_modes
 
 # REPAIR
 # test_mode is held by case analysis and needs -case_ports to be buffered at
@@ -165,16 +155,7 @@ if {[catch {check_placement -verbose} message]} {
 estimate_parasitics -placement
 set report $layout_dir/cts.rpt
 set channel [open $report w]
-puts $channel [format "setup at slow: WNS %.3f ns, TNS %.3f ns" \
-    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-puts $channel [format "hold at fast: WNS %.3f ns, TNS %.3f ns" \
-    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
-puts $channel [format "shift hold and removal: WNS %.3f ns at slow, %.3f ns at fast" \
-    [sta::worst_slack -min -corner shift_slow] [sta::worst_slack -min -corner shift_fast]]
-foreach clock [all_clocks] {
-    puts $channel [format "%s mean arrival: %.3f ns slow, %.3f ns fast" [get_name $clock] \
-        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
-}
+write_timing_summary $channel
 set cells 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_master} {

@@ -6,19 +6,8 @@ source flow/check_trunk.tcl
 # READ
 read_db $layout_dir/grt.odb
 set_thread_count $threads
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fast $sram_lib
-set ::clock_tree_built 1
-set_mode func
-read_checked_sdc $func_sdc
-set_mode shift
-define_scene shift_slow -mode shift -liberty [list $slow_lib $sram_lib]
-define_scene shift_fast -mode shift -liberty [list $fast_lib $sram_lib]
-read_checked_sdc $shift_sdc
-set_mode func
+read_corners
+read_both_modes
 set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
@@ -143,16 +132,7 @@ write_spef $spef
 read_spef $spef
 set report $layout_dir/route.rpt
 set channel [open $report w]
-puts $channel [format "setup at slow: WNS %.3f ns, TNS %.3f ns" \
-    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-puts $channel [format "hold at fast: WNS %.3f ns, TNS %.3f ns" \
-    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
-puts $channel [format "shift hold and removal: WNS %.3f ns at slow, %.3f ns at fast" \
-    [sta::worst_slack -min -corner shift_slow] [sta::worst_slack -min -corner shift_fast]]
-foreach clock [all_clocks] {
-    puts $channel [format "%s mean arrival: %.3f ns slow, %.3f ns fast" [get_name $clock] \
-        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
-}
+write_timing_summary $channel
 puts $channel "router violations: $violations"
 puts $channel "antenna violations: $antennas"
 puts $channel "trunk pieces short of the rule: $trunk_faults"
