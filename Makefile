@@ -168,3 +168,21 @@ final: gds final-picture check-trunk check-trunk-damaged
 signoff: final check margins
 	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder
+
+# HAND-OFF
+# GDS, netlist, constraints, and for each corner a Liberty view and SPEF,
+# with the abstract LEF. The views are timed from a copy of the functional
+# constraints without the input driver, which belongs to the chip's own
+# timing.
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc >$(HANDOFF_DIR)/func_views.sdc
+	for corner in slow typical fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_EXE) -exit flow/handoff.tcl \
+			>$(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
