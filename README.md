@@ -51,10 +51,13 @@ must fail.
 rebuilds the design from the RTL to GDS (`build/layout/final.gds`, with
 `final.def` and the netlist `final.v`), runs the project's own checks on the
 routed design and then the whole sign-off, about 40 minutes on 12 cores.
+    make handoff
+
+writes the hand-off views to `build/handoff/`: GDS, netlist, the constraints
+of both modes, an abstract LEF, and a Liberty view and SPEF for each of the
+three corners. The ring register map is in the interface specification.
 Other targets are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
-`drt`, `finish`, `gds`, `check`, `check-trunk` and `equiv`. The hand-off
-views beyond GDS, netlist and SDC (abstract LEF, Liberty, SPEF) are not built
-by the Makefile yet.
+`drt`, `finish`, `gds`, `check`, `check-trunk` and `equiv`.
 
 ## Tools
 
