@@ -19,6 +19,7 @@ and the outline are frozen.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +1.267 ns | trial-04 |
+| core clock after placement, ideal clocks | 12.82 ns, within 5% | worst setup slack +1.10 ns, TNS 0 | trial-02 |
 | hold, every mode and corner | met | worst hold slack +0.075 ns (shift, ff_n40C_1v95) | trial-04 |
 | throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-04, bench `+test=workload` |
 | transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-04 |
