@@ -6,7 +6,7 @@ OPENROAD_EXE   ?= openroad
 LAYOUT_THREADS ?= 8
 
 export SYNTH_NETLIST TECH_LEF CELL_LEF SLOW_LIB SRAM_LEF_VIEW SRAM_LIB_VIEW
-export LAYOUT_THREADS LAYOUT_DIR FLOW_HOME PDK_ROOT
+export LAYOUT_THREADS LAYOUT_DIR FLOW_HOME PDK_ROOT OPENROAD_EXE
 
 # Each stage reruns only when the content of its inputs changes: the
 # previous database, the scripts and settings, the constraints and the views.
@@ -102,8 +102,9 @@ test: $(TEST_STEPS)
 # layers.
 FAST_LIB          := $(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl $(TRUNK_ROUTING_TCL) \
-                $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl flow/extract.tcl $(TRUNK_ROUTING_TCL) \
+                $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -159,7 +160,21 @@ check-trunk-damaged: finish
 	@$(call trunk_check,$(LAYOUT_DIR)/trunk_damaged.def,check_trunk_damaged); \
 	if [ $$status -eq 0 ]; then echo "the damaged copy passed the trunk check"; exit 1; fi
 
-final: gds final-picture check-trunk check-trunk-damaged
+# TIMING FOR EACH MODE AND CORNER
+# One session for each, as the sign-off times them.
+.PHONY: final-timing
+final-timing: finish
+	@for mode in func shift; do for corner in slow typical fast; do \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner LAYOUT_THREADS=2 $(PNR_EXE) -exit flow/corner_report.tcl \
+			>$(LAYOUT_DIR)/logs/timing_$${mode}_$$corner.log 2>&1 & \
+	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in func shift; do for corner in slow typical fast; do \
+		report=$(LAYOUT_DIR)/timing/final_$${mode}_$$corner.rpt; \
+		test -s $$report || { echo "$$report is missing"; status=1; continue; }; \
+		echo "$$mode $$corner: $$(sed -n 1,5p $$report | tr '\n' ' ')"; \
+	done; done; exit $$status
+
+final: gds final-picture check-trunk check-trunk-damaged final-timing
 
 # SIGN-OFF
 # The whole design to GDS, the project's own checks on the routed netlist,

@@ -71,6 +71,41 @@ proc read_both_modes {} {
     set_mode func
 }
 
+# EXTRACTION
+proc rc_rules {rc} {
+    return $::rcx_rules_dir/rules.openrcx.sky130A.$rc.calibre
+}
+
+# Each corner's parasitics from the routed wires, with the rules of that
+# corner's RC, written as PREFIX_CORNER.spef. The extraction runs in OpenROAD
+# on a DEF of the design as it stands.
+proc extract_corners {prefix corners} {
+    set def ${prefix}_extract.def
+    write_def $def
+    set runs {}
+    foreach corner $corners {
+        lappend runs ${prefix}_$corner.spef [rc_rules [lindex [dict get $::corner_views $corner] 1]]
+    }
+    set ::env(EXTRACT_LEFS) [list $::tech_lef $::cell_lef $::sram_lef]
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_CUTS) $::cut_resistances
+    set ::env(EXTRACT_RUNS) $runs
+    set log ${prefix}_extract.log
+    if {[catch {exec $::openroad_exe -exit flow/extract.tcl >$log 2>@1} message]} {
+        fail "extraction stopped, see $log: $message"
+    }
+    file delete $def
+}
+
+# The shift mode's scenes take the parasitics of their corner too.
+proc extract_both_corners {name} {
+    extract_corners $::layout_dir/$name {slow fast}
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::layout_dir/${name}_$corner.spef
+        read_spef -corner shift_$corner $::layout_dir/${name}_$corner.spef
+    }
+}
+
 # STAGE REPORT
 proc write_timing_summary {channel} {
     puts $channel [format "setup at slow: WNS %.3f ns, TNS %.3f ns" \

@@ -45,10 +45,7 @@ save_stage final
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $layout_dir/final.v
 
 # REPORTS
-set spef $layout_dir/final.spef
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
-read_spef $spef
+extract_both_corners final
 set report $layout_dir/final.rpt
 set channel [open $report w]
 write_timing_summary $channel

@@ -70,9 +70,7 @@ if {[llength $leftover] > 0} {
 # Some nets come out of detailed routing slower than their global routes
 # promised, mostly at macro pins. They are repaired once more on extracted
 # wires.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $layout_dir/route_pre.spef
-read_spef $layout_dir/route_pre.spef
+extract_both_corners route_pre
 global_route -start_incremental
 repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
 set_placement_padding -masters $padded_masters -left 1 -right 1
@@ -126,10 +124,7 @@ check_supplies
 save_stage route
 
 # REPORTS
-set spef $layout_dir/route.spef
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
-read_spef $spef
+extract_both_corners route
 set report $layout_dir/route.rpt
 set channel [open $report w]
 write_timing_summary $channel

@@ -172,10 +172,19 @@ set stub_length 15.0            ;# um, longest piece that counts as a pin stub
 # The slow corner's largest RC reads wires some 11% over the rules the flow
 # extracts with, which makes wire slews some 20% longer.
 set route_repair_margin 20      ;# percent of slew and load limits
-# Routed wires are extracted with the kit's rules for the slow corner's
-# largest RC, the ones that sign-off times with, so that the last slew repair
-# sees the slews that sign-off reads.
-set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Routed wires are extracted for each corner with the kit's rules of that
+# corner's RC (largest at slow, smallest at fast), as the sign-off times
+# them, so that the last repair sees the slews and hold times that sign-off
+# reads. The technology LEF gives the cuts no resistance, so they get the
+# kit's figures for one cut, in ohms.
+set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set openroad_exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set corner_views {
+    slow    {sky130_fd_sc_hd__ss_100C_1v60.lib max}
+    typical {sky130_fd_sc_hd__tt_025C_1v80.lib nom}
+    fast    {sky130_fd_sc_hd__ff_n40C_1v95.lib min}
+}
 set max_wire_length 500         ;# um
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30           ;# percent below the antenna ratio limits

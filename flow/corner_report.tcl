@@ -1,0 +1,38 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# One mode and one corner a session, as the sign-off times them, so that no
+# corner's delays or latencies leak into another's.
+set mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "final"}]
+set sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+set cell_lib [lindex [dict get $corner_views $corner] 0]
+
+# READ
+read_db $layout_dir/$stage.odb
+set_thread_count $threads
+read_liberty [file join [file dirname $slow_lib] $cell_lib]
+read_liberty $sram_lib
+set ::clock_tree_built 1
+read_checked_sdc $sdc
+
+# PARASITICS
+file mkdir $layout_dir/timing
+extract_corners $layout_dir/timing/${stage}_$mode $corner
+read_spef $layout_dir/timing/${stage}_${mode}_$corner.spef
+
+# FIGURES
+set report $layout_dir/timing/${stage}_${mode}_$corner.rpt
+set channel [open $report w]
+puts $channel [format "setup %.3f" [sta::worst_slack -max]]
+puts $channel [format "hold %.3f" [sta::worst_slack -min]]
+puts $channel [format "slew_slack %.3f" [sta::max_slew_check_slack]]
+foreach clock [all_clocks] {
+    puts $channel [format "arrival_%s %.3f" [get_name $clock] [mean_clock_arrival $clock]]
+}
+close $channel
+puts [read [open $report]]
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -digits 3}
+tee -append -file $report {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}
+tee -append -file $report {report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3}
