@@ -160,6 +160,25 @@ check-trunk-damaged: finish
 	@$(call trunk_check,$(LAYOUT_DIR)/trunk_damaged.def,check_trunk_damaged); \
 	if [ $$status -eq 0 ]; then echo "the damaged copy passed the trunk check"; exit 1; fi
 
+# DENSITY OF THE BAND
+# Density over 27.6 um bins and the compare array's box, for the placed and
+# the routed design, and a heat map of the placed band with the box drawn.
+# The picture needs the GUI for its rulers, so openroad runs with -gui on an
+# offscreen display.
+DENSITY_DIR ?= build/density
+
+.PHONY: density
+density: finish
+	@mkdir -p $(DENSITY_DIR)
+	@for stage in place final; do \
+		DENSITY_STAGE=$$stage DENSITY_DIR=$(DENSITY_DIR) $(PNR_EXE) -exit flow/density_map.tcl \
+			>$(DENSITY_DIR)/$$stage.log 2>&1 || { tail -20 $(DENSITY_DIR)/$$stage.log; exit 1; }; \
+		sed -n 1,8p $(DENSITY_DIR)/$$stage.density.rpt; \
+	done
+	@DENSITY_DIR=$(DENSITY_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -exit flow/density_picture.tcl \
+		>$(DENSITY_DIR)/picture.log 2>&1 || { tail -20 $(DENSITY_DIR)/picture.log; exit 1; }
+	@echo "heat map of the placed band in $(DENSITY_DIR)/place.density.png"
+
 # TIMING FOR EACH MODE AND CORNER
 # One session for each, as the sign-off times them.
 .PHONY: final-timing

@@ -553,8 +553,15 @@ RTL freeze.
   gaps of 15.18 um and two control channels of 57.5 um.
 - The logic sits in the band in data-flow order from west to east. The
   forward datapath sits between the received-point columns and the survivor
-  column, and the compare array is kept at a lower local density than the
-  rest.
+  column. The whole band is placed at the target density of 0.60, and the
+  compare array gets no lower one. In the design of run trial-04 the array
+  has 11,737 cells, the 419 registers of ``u_cmp`` and the state metrics
+  with their fan-in, in a box of 411 x 438 um from (1967, 718) um. Over bins
+  of 27.6 um its placed density is 0.51 on average and 0.67 at most, against
+  0.74 at most elsewhere in the band and 0.11 over the whole band. After the
+  clock tree and the repairs its densest bin reads 0.79. The global route
+  has no overflow, and the router's tightest area (108% of what detailed
+  routing can fill) lies outside the array, at the port-0 pins of P1H.
 - Pins are placed by script on the edges that the interface specification
   gives.
 
@@ -571,6 +578,13 @@ Power and clock distribution
   band on met5 and drops on met4 to the leaf buffers. Every clock net above
   the leaf level is routed on met4 and met5 only, at twice minimum width.
   Met4 straps leave the trunk's tracks and the macros' pin areas free.
+- The trunk check passes only when all the wire of these nets is on met4
+  and met5 at twice the least width, pin stubs aside. A pin stub is a piece
+  off that rule, at most 15 um long, with an end within 10 um of a pin of
+  its net, such as the drop to a cell pin or a taper into it. The check
+  prints the count, total length and longest of the stubs beside its
+  coverage figure, and in the design of run trial-04 it set aside 1,464
+  stubs of 705 um in all, the longest 8.84 um on met4.
 
 Sign-off
 --------

@@ -147,10 +147,10 @@ proc near_pin {x y boxes} {
 }
 
 # COVERAGE
-# {counted good faults} of one net in database units: the wire outside the
-# pin stubs, the part of it on the trunk layers at the trunk width, and a
-# line for each piece that falls short. A net of pin stubs alone counts no
-# wire.
+# {counted good faults stubs} of one net in database units: the wire
+# outside the pin stubs, the part of it on the trunk layers at the trunk
+# width, a line for each piece that falls short, and {length layer} for
+# each pin stub. A net of pin stubs alone counts no wire.
 proc trunk_coverage {net} {
     set tech [[ord::get_db] getTech]
     set min_width {}
@@ -161,6 +161,7 @@ proc trunk_coverage {net} {
     set counted 0
     set good 0
     set faults {}
+    set stubs {}
     foreach segment [wire_segments $net] {
         lassign $segment layer width x1 y1 x2 y2
         set name [$layer getName]
@@ -169,6 +170,7 @@ proc trunk_coverage {net} {
         set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
         if {!$double && $length <= [dbu $::stub_length] &&
             ([near_pin $x1 $y1 $boxes] || [near_pin $x2 $y2 $boxes])} {
+            lappend stubs [list $length $name]
             continue
         }
         incr counted $length
@@ -180,7 +182,7 @@ proc trunk_coverage {net} {
                 [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
         }
     }
-    return [list $counted $good $faults]
+    return [list $counted $good $faults $stubs]
 }
 
 # The flow scripts take the procs alone.
@@ -212,8 +214,19 @@ puts $report [format "%-40s %12s %12s %8s" net wire_um trunk_um share]
 set total_counted 0
 set total_good 0
 set faults {}
+set stub_count 0
+set stub_total 0
+set longest_stub {0 - -}
 foreach net $trunks {
-    lassign [trunk_coverage $net] counted good net_faults
+    lassign [trunk_coverage $net] counted good net_faults stubs
+    foreach stub $stubs {
+        lassign $stub length layer
+        incr stub_count
+        incr stub_total $length
+        if {$length > [lindex $longest_stub 0]} {
+            set longest_stub [list $length [$net getName] $layer]
+        }
+    }
     if {$counted == 0} {
         puts $report [format "%-40s %12s %12s %8s" [$net getName] - - "stubs"]
     } else {
@@ -229,6 +242,13 @@ if {$total_counted == 0} {
 }
 set total_share [expr {100.0 * $total_good / $total_counted}]
 puts $report [format "%-40s %12.2f %12.2f %7.2f%%" total [microns $total_counted] [microns $total_good] $total_share]
+lassign $longest_stub stub_longest stub_net stub_layer
+set stub_line "no pin stubs set aside"
+if {$stub_count > 0} {
+    set stub_line [format "%d pin stubs set aside, %.2f um in all, the longest %.2f um on %s in %s" \
+        $stub_count [microns $stub_total] [microns $stub_longest] $stub_layer $stub_net]
+}
+puts $report $stub_line
 foreach fault $faults {
     puts $report "short of the rule: $fault"
 }
@@ -236,6 +256,7 @@ close $report
 
 puts [format "trunk: %d clock nets above the leaf level, %.2f um of wire, %.3f%% on %s at %d times the least width" \
     [llength $trunks] [microns $total_counted] $total_share $trunk_layers $trunk_width_factor]
+puts "trunk: $stub_line"
 foreach fault [lrange $faults 0 19] {
     puts "  $fault"
 }
