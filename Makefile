@@ -204,19 +204,31 @@ signoff: final check margins
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder
 
 # HAND-OFF
-# GDS, netlist, constraints, and for each corner a Liberty view and SPEF,
-# with the abstract LEF. The views are timed from a copy of the functional
-# constraints without the input driver, which belongs to the chip's own
-# timing.
-HANDOFF_DIR := build/handoff
+# GDS, netlists with and without supplies, the constraints of both modes,
+# the abstract LEF, and for each corner a Liberty model and SPEF. The models
+# are timed from a copy of the functional constraints without the input
+# driver, which belongs to the chip's own timing. Run against another
+# routed design with LAYOUT_DIR, and write elsewhere with HANDOFF_DIR.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS   := tcm_decoder.gds tcm_decoder.v tcm_decoder_pwr.v tcm_decoder.lef \
+                   tcm_decoder_func.sdc tcm_decoder_shift.sdc tcm_decoder_ring_map.csv \
+                   tcm_decoder_pins.csv tcm_decoder_supply.csv tcm_decoder_scan_chains.rpt \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix tcm_decoder_$(corner),.lib .spef _clocks.rpt))
 
 .PHONY: handoff
 handoff: gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' constraints/func.sdc >$(HANDOFF_DIR)/func_views.sdc
-	for corner in slow typical fast; do \
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/run
+	grep -v '^set_driving_cell' constraints/func.sdc >$(HANDOFF_DIR)/run/func_views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "views at $$corner"; \
 		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_EXE) -exit flow/handoff.tcl \
-			>$(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+			>$(HANDOFF_DIR)/run/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/run/$$corner.log; exit 1; }; \
+		grep -E '^(abstract|wrote the)' $(HANDOFF_DIR)/run/$$corner.log; \
 	done
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/tcm_decoder.gds
+	python3 flow/ring_map.py --spec doc/interface.rst --out $(HANDOFF_DIR)/tcm_decoder_ring_map.csv
+	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
+		test -s $$view || { echo "$$view is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR)
