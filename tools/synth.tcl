@@ -29,11 +29,16 @@ set_dont_use {
 # DESIGN RULES
 # Registers keep the names and polarity of the RTL, and none is joined with
 # an equal one, so the sign-off's register-by-register check can pair them.
+# The check reads the RTL through slang. There the bits of an array that is
+# reset as a whole are counted from its last element (u_bmu.valid[0] is the
+# output stage), and the rows of other arrays stay apart. -arrays bits gives
+# the same names. The policy keep would join rows of arrays with constant
+# indexes, so the policy is free and set_keep_registers holds every register.
 set_design_rules -same_polarity
-set_register_policy keep
+set_register_policy free
 set_keep_registers
 
-read_rtl -top $top {*}$env(SYNTH_SOURCES)
+read_rtl -top $top -arrays bits {*}$env(SYNTH_SOURCES)
 link_design $top
 
 # KEPT CELLS
