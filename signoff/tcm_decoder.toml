@@ -91,11 +91,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low"
-
-# Synthesis simplifies the next-state logic of the gated forward and
-# traceback units with states that can't occur after reset, so their
-# registers are not equal one by one; the equivalence checker proves the
-# whole netlist equal to the RTL from reset.
-[[retimed]]
-registers = ["u_bmu.*", "u_smu.*", "u_cmp.*", "u_tbu.*"]
-reason = "next-state logic simplified by synthesis with states unreachable from reset; proved equal from reset by the equivalence check of make equiv"
