@@ -183,15 +183,19 @@ density: finish
 # One session for each, as the sign-off times them.
 .PHONY: final-timing
 final-timing: finish
+	@rm -rf $(LAYOUT_DIR)/timing
 	@for mode in func shift; do for corner in slow typical fast; do \
-		REPORT_MODE=$$mode REPORT_CORNER=$$corner LAYOUT_THREADS=2 $(PNR_EXE) -exit flow/corner_report.tcl \
-			>$(LAYOUT_DIR)/logs/timing_$${mode}_$$corner.log 2>&1 & \
-	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+		( REPORT_MODE=$$mode REPORT_CORNER=$$corner LAYOUT_THREADS=2 $(PNR_EXE) -exit flow/corner_report.tcl \
+			>$(LAYOUT_DIR)/logs/timing_$${mode}_$$corner.log 2>&1 || \
+			echo "failed" >$(LAYOUT_DIR)/logs/timing_$${mode}_$$corner.failed ) & \
+	done; done; wait; status=0; \
 	for mode in func shift; do for corner in slow typical fast; do \
 		report=$(LAYOUT_DIR)/timing/final_$${mode}_$$corner.rpt; \
-		test -s $$report || { echo "$$report is missing"; status=1; continue; }; \
+		if [ -e $(LAYOUT_DIR)/logs/timing_$${mode}_$$corner.failed ] || [ ! -s $$report ]; then \
+			echo "$$mode $$corner: failed, see $(LAYOUT_DIR)/logs/timing_$${mode}_$$corner.log"; status=1; continue; \
+		fi; \
 		echo "$$mode $$corner: $$(sed -n 1,5p $$report | tr '\n' ' ')"; \
-	done; done; exit $$status
+	done; done; rm -f $(LAYOUT_DIR)/logs/timing_*.failed; exit $$status
 
 final: gds final-picture check-trunk check-trunk-damaged final-timing
 

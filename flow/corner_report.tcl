@@ -19,8 +19,9 @@ read_checked_sdc $sdc
 
 # PARASITICS
 file mkdir $layout_dir/timing
-extract_corners $layout_dir/timing/${stage}_$mode $corner
-read_spef $layout_dir/timing/${stage}_${mode}_$corner.spef
+set prefix $layout_dir/timing/${stage}_${mode}_$corner
+extract_corners $prefix $corner
+read_spef ${prefix}_$corner.spef
 
 # FIGURES
 set report $layout_dir/timing/${stage}_${mode}_$corner.rpt
