@@ -202,12 +202,17 @@ Input transfers
 A step is accepted at a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` must not wait for ``in_ready``.
 ``in_ready`` is low during a core reset and until the core has received its
-first enable vector after it. It goes low after a step with ``in_eos`` has
-been accepted, and rises again once a point buffer is free for the next
-symbol, two or three cycles later when one is free. Symbols are therefore
-separated by at least one cycle without a transfer. Once the first step of a symbol has been accepted,
-``in_ready`` stays high until its last step has been accepted, so a symbol is
-taken at one step per cycle while the equalizer offers it.
+first enable vector after it. Once the first step of a symbol has been
+accepted, ``in_ready`` stays high until its last step has been accepted, so a
+symbol is taken at one step per cycle while the equalizer offers it.
+
+After a step with ``in_eos`` has been accepted, ``in_ready`` is low for the
+next two cycles, or for the next three when that step completes a symbol that
+goes on to decoding. It is high in the cycle after that if a point buffer is
+free, and otherwise from the cycle after one becomes free. A symbol holds its
+point buffer from its last step until its traceback has ended, so a buffer is
+free whenever fewer than three symbols are in that span. Symbols are
+therefore separated by at least two cycles without a transfer.
 
 Framing checks
 ~~~~~~~~~~~~~~
@@ -328,6 +333,11 @@ Each exchange takes about four ``ring_clk`` periods, so that:
 - a capture holds every count taken more than 8 ``ring_clk`` periods before
   its edge.
 
+Within these bounds the delay is not specified. Both exchanges run all the
+time, and the point of the round trip at which an update or capture edge
+falls depends on the phases of the two clocks since the last reset, which no
+port shows. Software and the testbench rely on the bounds alone.
+
 The ring clock must run, and its period must be at most 16 ``clk`` periods,
 for these bounds and for the core's reset wait of 64 cycles.
 
@@ -348,6 +358,19 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high)
    8 ``ring_clk`` periods after ``rst_n`` rises. The next captures then read the
    cleared counters.
 
+   The rise comes at a fixed edge. The core's reset ends at the second rising
+   edge of ``clk`` after ``rst_n`` rises, the wait takes the next 64 edges,
+   and the request leaves at the 67th edge. The ring takes it at the third
+   rising edge of ``ring_clk`` after that edge, and ``in_ready`` goes high at
+   the fourth rising edge of ``clk`` after that ``ring_clk`` edge. This
+   assumes that no ring reset is under way and that every synchronizer flop
+   settles within its clock period. A flop that goes metastable can add one
+   edge to its crossing, so in silicon ``in_ready`` can rise up to one
+   ``ring_clk`` period and one ``clk`` period later, but never earlier. In
+   test mode the reset synchronizers are bypassed and the ring segment runs
+   on ``clk``, so the request leaves at the 65th edge and ``in_ready`` goes
+   high at the 72nd.
+
 Ring reset alone (``ring_rst_n`` low, ``rst_n`` high)
    The segment, the enable register and the counter shadow are cleared.
    ``ring_out`` goes low. The core keeps its enable vector and its counters,
@@ -356,7 +379,8 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high)
    act (``ring_rst_n`` must change at least 5 ns away from a rising edge).
    Within 8 ``ring_clk`` periods after that, the core receives the ring's enable
    register, which is all zeros unless an update has come first, and the
-   shadow again holds the core's counts.
+   shadow again holds the core's counts. As with an update, the time within
+   this bound depends on the phase of the exchange and is not specified.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
