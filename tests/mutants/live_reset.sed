@@ -1,0 +1,1 @@
+/^      symbol_live <= 1'b0;$/d

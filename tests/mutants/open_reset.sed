@@ -1,0 +1,1 @@
+/^      symbol_open <= 1'b0;$/d
