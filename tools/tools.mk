@@ -15,7 +15,7 @@
 #   TRUNK_ROUTING_TCL  hook that holds the clock trunk nets to met4 and met5
 
 # PROVIDED TARGETS
-#   views, synth, equiv-synth, equiv
+#   views, synth, equiv-synth, equiv, mutant-proofs
 
 # The Makefile keeps its own first target as the default goal.
 tools_default_goal := $(.DEFAULT_GOAL)
@@ -120,6 +120,74 @@ equiv-synth: $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB_VIEW)
 	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_DIR)/layout)
+
+# MUTANT PROOFS
+# Three mutants that the sign-off's mutation check leaves alive change no
+# output. Each is proved equal to its unit in the RTL, and each has a
+# control that the same proof must tell apart. The mutation is a sed script
+# run on a copy of one RTL file, which must change exactly one line.
+MUTANT_DIR   := build/mutant_proofs
+MUTANT_CASES := mutant_2 control_2 mutant_15 control_15 mutant_92 control_92
+MUTANT_WRAP  := tests/mutants/survivor_reads.sv
+MUTANT_RAM   := tests/mutants/sram_model.sv
+
+# $(call mutant_proof,VERDICT,TITLE,TOP,RTL,PATCH,SOURCES,FLAGS) writes the
+# line of one case to $@. A case whose verdict is not VERDICT still writes
+# its line, so that every case runs and prints before the target fails.
+define mutant_proof
+@rm -rf $(@D) && mkdir -p $(@D)/in $(@D)/rtl
+@sed -f tests/mutants/$(5).sed $(4) >$(@D)/rtl/$(notdir $(4))
+@test "$$(diff $(4) $(@D)/rtl/$(notdir $(4)) | grep -c '^<')" = 1 || \
+	{ echo "tests/mutants/$(5).sed does not change exactly one line of $(4)"; exit 1; }
+@$(GATESYN) ref --top $(3) $(7) --lib $(SLOW_LIB) --lib $(SRAM_LIB_VIEW) -o $(@D)/in/golden.v \
+	$(4) $(6) >$(@D)/golden.log 2>&1 || (cat $(@D)/golden.log; exit 1)
+@$(GATESYN) --top $(3) $(7) --lib $(SLOW_LIB) --lib $(SRAM_LIB_VIEW) --same-polarity --threads $(TOOL_THREADS) \
+	-o $(@D)/in/mutant.v $(@D)/rtl/$(notdir $(4)) $(6) >$(@D)/mutant.log 2>&1 || (tail -20 $(@D)/mutant.log; exit 1)
+@cp $(SLOW_LIB) $(@D)/in/cells.lib
+@cp $(SRAM_LIB_VIEW) $(@D)/in/sram.lib
+@cp tools/mutants/$(3).yaml $(@D)/job.yaml
+@cd $$(realpath $(@D)) && start=$$(date +%s%N); \
+	$(EQCHECK) --config job.yaml >eqcheck.log 2>&1; status=$$?; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.log | tail -1); \
+	case $$status in 0) found=EQUIVALENT ;; 1) found=NOT-EQUIVALENT ;; *) found="$${verdict:-no verdict}" ;; esac; \
+	if [ $$status -eq $(if $(filter EQUIVALENT,$(1)),0,1) ]; then outcome="as expected"; \
+	else outcome="expected $(1), see $(@D)/eqcheck.log"; fi; \
+	printf '%-11s %-44s %s (exit %d) in %d.%d s, %s\n' $(notdir $(@D)) "$(2)" "$$found" \
+		$$status $$((tenths / 10)) $$((tenths % 10)) "$$outcome" >$(@F)
+endef
+
+$(MUTANT_CASES:%=$(MUTANT_DIR)/%/verdict): $(SRAM_LIB_VIEW) FORCE
+
+$(MUTANT_DIR)/mutant_2/verdict:
+	$(call mutant_proof,EQUIVALENT,symbol_live never reset,tcm_input,rtl/tcm_input.sv,live_reset)
+
+$(MUTANT_DIR)/control_2/verdict:
+	$(call mutant_proof,NOT-EQUIVALENT,symbol_open never reset,tcm_input,rtl/tcm_input.sv,open_reset)
+
+# The survivor is seen only through the words that the traceback takes, and
+# a RAM model stands in for the macros so that bank 0 holds real contents.
+# The model keeps four words, because with all 512 the checker gave no
+# answer within its 300 s.
+$(MUTANT_DIR)/mutant_15/verdict:
+	$(call mutant_proof,EQUIVALENT,bank 0 reads on every read,survivor_reads,rtl/tcm_survivor.sv,bank0_read,$(MUTANT_WRAP) $(MUTANT_RAM))
+
+$(MUTANT_DIR)/control_15/verdict:
+	$(call mutant_proof,NOT-EQUIVALENT,the same without bank separation,survivor_reads,rtl/tcm_survivor.sv,bank0_read,$(MUTANT_WRAP) $(MUTANT_RAM),-G SEPARATE_BANKS=0)
+
+# Here the macros stay black boxes, paired by their pins, and reads of the
+# written bank are allowed.
+$(MUTANT_DIR)/mutant_92/verdict:
+	$(call mutant_proof,EQUIVALENT,capture[1] loads every cycle,survivor_reads,rtl/tcm_survivor.sv,capture1_load,$(MUTANT_WRAP) rtl/sram_512x32.sv,-G SEPARATE_BANKS=0)
+
+$(MUTANT_DIR)/control_92/verdict:
+	$(call mutant_proof,NOT-EQUIVALENT,read mux one cycle early,survivor_reads,rtl/tcm_survivor.sv,early_mux,$(MUTANT_WRAP) rtl/sram_512x32.sv,-G SEPARATE_BANKS=0)
+
+.PHONY: mutant-proofs
+mutant-proofs: $(MUTANT_CASES:%=$(MUTANT_DIR)/%/verdict)
+	@cat $^
+	@failed=$$(cat $^ | grep -vc ', as expected$$'); \
+	echo "$$(( $(words $^) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # SCAN AND RESET SIMULATION
 # Both checks run in the simulator with the kit's cell models and a copy of
