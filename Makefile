@@ -91,7 +91,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 TEST_STEPS := ci check-damaged margins scan-sim scan-sim-broken reset-check reset-check-broken \
-              reset-check-netlist function early
+              reset-check-netlist mutant-proofs function early
 
 test: $(TEST_STEPS)
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
