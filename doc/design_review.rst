@@ -61,7 +61,8 @@ First review
      - No two macros abut. Every gap is at least 15 um, under a placement
        blockage where it is too narrow for tapped rows.
      - the floorplan check in CI (gaps, orientation, pin sides), and the
-       sign-off's routing and LVS checks, which passed in run trial-04
+       sign-off's routing and LVS checks, which passed in runs trial-04 and
+       trial-05
    * - R6. At ss_100C_1v60 no cell meets the SRAM's 0.04 ns limit on the
        address and mask pins, so repair stops on them.
      - medium
@@ -69,7 +70,8 @@ First review
        and the flow reads a run-time copy of the Liberty without the limit. The
        byte mask is tied high.
      - the sign-off's electrical check with the macro-pin list in its
-       configuration, which passed in run trial-04 (220 pins held to 0.75 ns)
+       configuration, which passed in runs trial-04 and trial-05 (220 pins held
+       to 0.75 ns)
    * - Figures. The plan took 0.9 ns for a scan flop's clock-to-output and
        setup, counted the 24-port load at a different margin, and gave the
        start penalty without its lower bound.
@@ -99,7 +101,7 @@ Second review
        cells) and the 0.40 ns limit on clock nets, and the sign-off's timing
        and electrical checks read those constraints. A project check holds
        the constraint files to these values.
-     - the sign-off's setup and electrical checks (run trial-04); the
+     - the sign-off's setup and electrical checks (runs trial-04 and trial-05); the
        project's constraint check in CI, which fails on a copy without the
        aging derate
    * - S2. A port with an odd number of loaded tones starts each symbol with a
@@ -119,7 +121,8 @@ Second review
        free, with no exception between the domains, so capture paths are timed
        at 50 ns.
      - the sign-off's setup and hold checks in mode ``shift``, which passed
-       in run trial-04 (worst hold +0.075 ns at ff_n40C_1v95)
+       in runs trial-04 and trial-05 (worst hold +0.075 and +0.048 ns at
+       ff_n40C_1v95)
    * - S4. Both tones carry 3 bits and are received at (3, -1). Coset 2 is 4
        units away in X, so its square overflows the 8-bit distance and the
        candidate spread reaches 2,295, beyond the 2,047 that the modulo

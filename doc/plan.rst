@@ -554,14 +554,15 @@ RTL freeze.
 - The logic sits in the band in data-flow order from west to east. The
   forward datapath sits between the received-point columns and the survivor
   column. The whole band is placed at the target density of 0.60, and the
-  compare array gets no lower one. In the design of run trial-04 the array
-  has 11,737 cells, the 419 registers of ``u_cmp`` and the state metrics
-  with their fan-in, in a box of 411 x 438 um from (1967, 718) um. Over bins
-  of 27.6 um its placed density is 0.51 on average and 0.67 at most, against
-  0.74 at most elsewhere in the band and 0.11 over the whole band. After the
-  clock tree and the repairs its densest bin reads 0.79. The global route
-  has no overflow, and the router's tightest area (108% of what detailed
-  routing can fill) lies outside the array, at the port-0 pins of P1H.
+  compare array gets no lower one. In the design of run trial-05 the array
+  has 10,592 placed cells, the 419 registers of ``u_cmp`` and the state
+  metrics with their fan-in, in a box of 410 x 449 um from (1979, 707) um.
+  Over bins of 27.6 um its placed density is 0.45 on average and 0.68 at
+  most, against 0.73 at most elsewhere in the band and 0.10 over the whole
+  band. After the clock tree and the repairs its densest bin reads 0.76. The
+  global route ends with no overflow. Its tightest area, at 104% of what
+  detailed routing can fill, lies inside the array at (2098, 842) um, and
+  the router reports no other figure for the array.
 - Pins are placed by script on the edges that the interface specification
   gives.
 
@@ -583,8 +584,8 @@ Power and clock distribution
   off that rule, at most 15 um long, with an end within 10 um of a pin of
   its net, such as the drop to a cell pin or a taper into it. The check
   prints the count, total length and longest of the stubs beside its
-  coverage figure, and in the design of run trial-04 it set aside 1,464
-  stubs of 705 um in all, the longest 8.84 um on met4.
+  coverage figure, and in the design of run trial-05 it set aside 1,529
+  stubs of 767 um in all, the longest 9.20 um on met3.
 
 Sign-off
 --------

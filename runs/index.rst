@@ -90,6 +90,16 @@ area is standard-cell area without the SRAMs.
      - 0
      - 33,566
      - 320,399
+   * - trial-05
+     - e2f65c5
+     - GDS, full sign-off, SIGNOFF PASS
+     - +1.376
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 32,220
+     - 316,338
 
 Records
 -------
@@ -98,5 +108,8 @@ Records
 - ``trial-02-placement.rst``: the first placement of the full design.
 - ``trial-03-first-signoff.rst``: the first full pass to GDS and sign-off.
 - ``trial-04-signoff.rst``: the second full sign-off, which passed.
+- ``trial-05-signoff.rst``: the sign-off with the RTL check proved register
+  by register, the clock tree's latency traced, the flow's timing set beside
+  the sign-off's, and the band's density measured.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-04.
+``signoff.csv`` holds the figures that the sign-off recorded in trial-05.
