@@ -63,6 +63,40 @@ The two fixes added 596 cells. Figures that rest on the SRAM's
 typical-only view (paths through the macros, their power and the IR drop)
 are estimates.
 
+Worst paths
+-----------
+
+From the sign-off's reports of this run, summarized by
+``flow/path_summary.py`` after the run:
+
+.. code-block:: text
+
+   func/ss_100C_1v60/setup.rpt
+     slack 1.267 (clk): out_ready -> u_output.out_data[7]$_DFFE_PN0P_
+       reference register of the input budget 4.562 ns, capture clock 3.907 ns
+       largest stages: _21152_/X or3_2 1.402, port_buffer6142/X clkdlybuf4s50_1 0.955, rebuffer3584/Y inv_2 0.460
+     slack 1.289 (clk): out_ready -> u_output.out_data[25]$_DFFE_PN0P_
+       reference register of the input budget 4.562 ns, capture clock 3.907 ns
+       largest stages: _21152_/X or3_2 1.402, port_buffer6142/X clkdlybuf4s50_1 0.955, rebuffer3584/Y inv_2 0.460
+     slack 1.301 (clk): out_ready -> u_output.out_data[26]$_DFFE_PN0P_
+       reference register of the input budget 4.562 ns, capture clock 3.905 ns
+       largest stages: _21152_/X or3_2 1.402, port_buffer6142/X clkdlybuf4s50_1 0.955, _21153_/Y inv_2 0.451
+   func/ff_n40C_1v95/hold.rpt
+     slack 0.086 (clk): u_points.tb_step_delay[0][0]$_DFF_P_ -> u_tbu.step[2][7]$_DFF_P_
+       launch clock 1.407 ns, capture clock 1.704 ns
+       largest stages: u_points.tb_step_delay[0][0]$_DFF_P_/Q sdfxtp_1 0.198, hold6335/X dlygate4sd1_1 0.119
+   shift/ff_n40C_1v95/hold.rpt
+     slack 0.075 (clk): u_input.event_b_port[1]$_DFF_P_ -> u_ring.segment[28]$_DFFE_PN0P_
+       launch clock 1.424 ns, capture clock 1.724 ns
+       largest stages: u_input.event_b_port[1]$_DFF_P_/Q sdfxtp_1 0.261
+
+The worst setup paths start at ``out_ready``, whose port buffer is a delay
+cell put there by hold repair (0.96 ns), followed by an ``or3_2`` of 1.40 ns
+that drives five loads. A plain buffer at the port and a split of that gate
+would give these paths over 1 ns. The hold paths launch on early branches of
+the tree and capture on late ones, 0.3 ns apart at the fast corner, which
+points at the tree's skew.
+
 Not run or not met
 ------------------
 
