@@ -100,6 +100,16 @@ area is standard-cell area without the SRAMs.
      - 0
      - 32,220
      - 316,338
+   * - trial-06
+     - e0ea419
+     - GDS, full sign-off and release run, SIGNOFF PASS
+     - +1.376
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 32,220
+     - 316,338
 
 Records
 -------
@@ -111,5 +121,7 @@ Records
 - ``trial-05-signoff.rst``: the sign-off with the RTL check proved register
   by register, the clock tree's latency traced, the flow's timing set beside
   the sign-off's, and the band's density measured.
+- ``trial-06-release.rst``: the sign-off and the release run of release 1.0.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-05.
+``signoff.csv`` holds the figures that the sign-off recorded in trial-05 and
+again, unchanged, in trial-06.

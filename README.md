@@ -8,18 +8,18 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed design, run trial-05](runs/trial-05-final.png)
+![Routed design, runs trial-05 and trial-06](runs/trial-05-final.png)
 
 ## Release 1.0
 
-This is release 1.0 of the block, which chip integration takes over. Its
-figures come from run trial-05, `make signoff` in a clean checkout of commit
-e2f65c5, which gave **SIGNOFF PASS** with the project's own checks passing in
-the same run. The commits after e2f65c5 add the mutant proofs, the hand-off
-generators and documents, and change neither the design nor its layout.
-The release bar is `signoff run signoff/tcm_decoder.toml --release` after
-`make signoff` in a clean checkout of the release commit; its run is recorded
-in `runs/`. The RTL and the outline are frozen.
+This is release 1.0 of the block, which chip integration takes over, at
+commit e0ea419 (tag `v1.0`). In run trial-06, `make signoff` in a clean
+checkout of that commit gave **SIGNOFF PASS** with the project's own checks
+passing in the same run, and the release run
+`signoff run signoff/tcm_decoder.toml --release` then passed in the same
+checkout with nothing pending. The figures below come from that run, and are
+the same as those of trial-05 (commit e2f65c5), whose record gives the
+analysis behind them. The RTL and the outline are frozen.
 
 The integration notes (`doc/integration.rst`) give the outline, pins, supply,
 clocks, resets, test and every hand-off view, and `make handoff` writes the
@@ -30,7 +30,7 @@ register by register with no exception, DRC and LVS with the SRAMs as black
 boxes, the die-area goal of the frozen outline.
 
 Open, each written up in the run record of trial-05 and the integration
-notes:
+notes, with none on the sign-off's pending list:
 
 - Mutants 2, 15 and 92 survive (93.3% caught overall, 95% in control logic).
   None changes an output; `make mutant-proofs` proves each at its unit, and
@@ -51,19 +51,19 @@ notes:
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +1.376 ns | trial-05 |
-| hold, every mode and corner | met | worst hold slack +0.048 ns (func and shift, ff_n40C_1v95) | trial-05 |
-| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-05, bench `+test=workload` |
-| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-05 |
-| clock pin slew at typical | 150 ps | 140.7 ps | trial-05 |
-| static IR drop | 3% per rail | 0.18% (3.2 mV), an estimate on the SRAM's typical-only view | trial-05 |
-| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 37,069 um, 1,529 pin stubs of 767 um set aside | trial-05 |
-| utilization at the floorplan | 48% | 47.89% of the frozen core | trial-05 |
-| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-05 |
-| placed cells | about 35,000 | 32,220 standard cells with 47,276 taps (23,172 synthesized) | trial-05 |
-| RTL check, register by register | every register | 5,157 of 5,157 next states proved | trial-05 |
-| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-05 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | trial-05 |
+| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +1.376 ns | trial-06 |
+| hold, every mode and corner | met | worst hold slack +0.048 ns (func and shift, ff_n40C_1v95) | trial-06 |
+| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-06, bench `+test=workload` |
+| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-06 |
+| clock pin slew at typical | 150 ps | 140.7 ps | trial-06 |
+| static IR drop | 3% per rail | 0.18% (3.2 mV), an estimate on the SRAM's typical-only view | trial-06 |
+| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 37,069 um, 1,529 pin stubs of 767 um set aside | trial-06 |
+| utilization at the floorplan | 48% | 47.89% of the frozen core | trial-06 |
+| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-06 |
+| placed cells | about 35,000 | 32,220 standard cells with 47,276 taps (23,172 synthesized) | trial-06 |
+| RTL check, register by register | every register | 5,157 of 5,157 next states proved | trial-06 |
+| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-06 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | trial-06 |
 
 Run records, with the reports' lines and what was not checked, are in
 `runs/`. The sign-off's recorded figures are in `runs/signoff.csv`.
