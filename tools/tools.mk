@@ -13,6 +13,7 @@
 #   content_stamp  recipe for a stamp that changes only with the content of its prerequisites
 
 #   TRUNK_ROUTING_TCL  hook that holds the clock trunk nets to met4 and met5
+#   TREE_OPTIONS_TCL   hook with the tree builder's own options
 
 # PROVIDED TARGETS
 #   views, synth, equiv-synth, equiv, mutant-proofs
@@ -30,6 +31,11 @@ TOOL_THREADS ?= 4
 # above the leaves, so the clock tree stage sources this hook for them.
 TRUNK_ROUTING_TCL ?= tools/trunk_routing.tcl
 export TRUNK_ROUTING_TCL
+
+# The tree builder's option that keeps it from padding trees with stacked
+# buffers is its own, so the clock tree stage takes it from a hook.
+TREE_OPTIONS_TCL ?= tools/tree_options.tcl
+export TREE_OPTIONS_TCL
 
 # KIT
 PDK_ROOT  ?= /opt/pdk
