@@ -345,3 +345,109 @@ proc sync_first_stages {} {
     }
     return $first
 }
+
+# CLOCK GROUPS
+# The clock tree and the scan chains group the registers on the free clock
+# alike, so that neighbours in a chain share a branch of the tree.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [pin_point $pin] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [llength $pins]
+    return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Loads closer than a given gap join one group, directly or through other
+# loads of the group. A group of registers gets one root (a gate, the mux
+# or a tap buffer) at its centre, and the tree builder builds its tree
+# below that root.
+proc find_group {parents index} {
+    upvar 1 $parents parent
+    while {$parent($index) != $index} {
+        set parent($index) $parent($parent($index))
+        set index $parent($index)
+    }
+    return $index
+}
+
+proc group_loads {pins gap} {
+    set size [dbu $gap]
+    set cells [dict create]
+    set index 0
+    foreach pin $pins {
+        lassign [pin_point $pin] x y
+        set point($index) [list $x $y]
+        set parent($index) $index
+        dict lappend cells [list [expr {$x / $size}] [expr {$y / $size}]] $index
+        incr index
+    }
+    dict for {cell members} $cells {
+        lassign $cell column row
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set other [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {![dict exists $cells $other]} {
+                    continue
+                }
+                foreach a $members {
+                    foreach b [dict get $cells $other] {
+                        if {$b <= $a || [distance $point($a) $point($b)] > $size} {
+                            continue
+                        }
+                        set root_a [find_group parent $a]
+                        set root_b [find_group parent $b]
+                        if {$root_a != $root_b} {
+                            set parent($root_a) $root_b
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set groups [dict create]
+    set index 0
+    foreach pin $pins {
+        dict lappend groups [find_group parent $index] $pin
+        incr index
+    }
+    return [dict values $groups]
+}
+
+# A group of fewer than clock_group_least loads joins the nearest larger one.
+proc merge_small {groups} {
+    set large {}
+    set small {}
+    foreach group $groups {
+        if {[llength $group] >= $::clock_group_least} {
+            lappend large $group
+        } else {
+            lappend small $group
+        }
+    }
+    foreach group $small {
+        set point [centroid $group]
+        set best 0
+        for {set index 1} {$index < [llength $large]} {incr index} {
+            if {[distance $point [centroid [lindex $large $index]]] <
+                [distance $point [centroid [lindex $large $best]]]} {
+                set best $index
+            }
+        }
+        lset large $best [concat [lindex $large $best] $group]
+    }
+    return $large
+}
+

@@ -86,6 +86,24 @@ foreach inst [clock_cells] {
     }
 }
 
+# SRAM CLOCKS
+# The SRAM clock pins leave the clock net while the builder balances the
+# registers, and get a tree of their own afterwards. Balanced with the
+# registers, the SRAMs at the row ends set the depth of the whole tree.
+# Macros are no sinks of the mean arrival or of the register skew, and an
+# SRAM clocked early costs only setup slack on its address and data paths,
+# which have some 5 ns to spare.
+set clk_net [[$block findBTerm [lindex $clock_ports 0]] getNet]
+set macro_pins {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+
 # TREE
 # The skew limit keeps the tree balanced, because the port budgets count
 # from the mean arrival and leave no room for skew spent on paths.
@@ -97,6 +115,111 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
+}
+
+# ROOTS AT THE PINS
+# The builder puts the root buffer of each clock at the foot of the band,
+# which leaves the wire up the clock channel to the outside driver of the
+# pin. Each root moves down to the foot of the channel, right above its pin.
+set core [$block getCoreArea]
+foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    set point [list [[$bterm getBBox] xCenter] [expr {[$core yMin] + [dbu $clock_root_inset]}]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [[$iterm getInst] getMaster]]} {
+            [$iterm getInst] setLocation {*}$point
+            puts "clock root [[$iterm getInst] getName] moved to the foot of the clock channel"
+        }
+    }
+}
+set root_point [list [$clock_pin xCenter] [expr {[$core yMin] + [dbu $clock_root_inset]}]]
+
+# HEAVY CLOCK NETS
+# Routed and extracted, the builder's long nets read about a third more
+# capacitance than it estimated (the first net below the traceback gate:
+# 0.22 pF estimated, 0.30 pF extracted, 0.50 ns of slew at the slow
+# corner). A net above the leaves that is estimated over clock_net_load
+# gets a second driver of the same cell beside the first, which takes half
+# of the loads, cut along the longer side of their spread. Both halves keep
+# their level in the tree.
+estimate_parasitics -placement
+foreach net [trunk_nets] {
+    set load [get_property [get_nets [$net getName]] capacitance]
+    set driver [$net getFirstOutput]
+    if {$load <= $clock_net_load || $driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+        continue
+    }
+    set pins [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
+    set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] $index]}]]
+    set moved [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+    set inst [$driver getInst]
+    set second [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    $second setLocation {*}[$inst getLocation]
+    $second setPlacementStatus PLACED
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            set input_net [$iterm getNet]
+            [$second findITerm [[$iterm getMTerm] getName]] connect $input_net
+        }
+    }
+    set new_net [odb::dbNet_create $block "[$net getName]_split"]
+    $new_net setSigType CLOCK
+    [$second findITerm X] connect $new_net
+    foreach pin $moved {
+        $pin disconnect
+        $pin connect $new_net
+    }
+    puts [format "clock net %s at %.3f pF: %d of its loads moved to a second driver" \
+        [$net getName] $load [llength $moved]]
+}
+
+# SRAM TREE
+# A root of its own beside the tree's root drives a branch at the foot of
+# the band for each pair of neighbouring SRAM clock pins. Each branch drives
+# its pair's tap beside the pins, through a relay halfway where the tap is
+# further away than one buffer can drive within the clock slew limit.
+proc pin_list {iterms} {
+    return [get_pins [lmap iterm $iterms {
+        string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+}
+
+proc place_at {point} {
+    return [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
+}
+
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+foreach iterm $macro_pins {
+    $iterm connect $sram_net
+}
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
+$sram_root setLocation {*}$root_point
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect $clk_net
+[$sram_root findITerm X] connect $sram_net
+set hub [list [$clock_pin xCenter] [expr {$band_low + [dbu $clock_root_inset]}]]
+set part 0
+foreach group [group_loads $macro_pins $clock_macro_gap] {
+    set point [centroid $group]
+    set tap [insert_buffer -buffer_cell $clock_root_buffer -load_pins [pin_list $group] \
+        -location [place_at $point] -buffer_name sram_clock_tap_$part -net_name sram_clock_tap_$part]
+    set pins [list [$tap findITerm A]]
+    set far [distance $hub $point]
+    if {$far > [dbu $clock_branch_reach]} {
+        set middle [list [expr {([lindex $hub 0] + [lindex $point 0]) / 2}] [expr {([lindex $hub 1] + [lindex $point 1]) / 2}]]
+        set relay [insert_buffer -buffer_cell $clock_root_buffer -load_pins [pin_list $pins] \
+            -location [place_at $middle] -buffer_name sram_clock_relay -net_name sram_clock_relay]
+        set pins [list [$relay findITerm A]]
+    }
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [pin_list $pins] \
+        -location [place_at $hub] -buffer_name sram_clock_branch -net_name sram_clock_branch
+    puts [format "SRAM tap %s for %d pins, %.0f um from the hub" [$tap getName] [llength $group] [microns $far]]
+    incr part
 }
 
 # The tree builder may leave a clock of a few registers without a tree,
@@ -126,8 +249,17 @@ if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
 }
 
 # The repairs below leave the tree's cells as they are, so that its balance
-# holds: they would resize the clock gates and move buffers.
+# holds: they would resize the clock gates and move buffers. They leave the
+# nets of the SRAM tree too, whose long branches they would cut with buffers
+# of their own.
 set_dont_touch [get_cells [lmap inst [clock_cells] {$inst getName}]]
+set sram_nets {}
+foreach net [clock_nets] {
+    if {[string match sram_clock* [$net getName]]} {
+        lappend sram_nets [$net getName]
+    }
+}
+set_dont_touch [get_nets $sram_nets]
 
 # CONSTRAINTS AFTER THE TREE
 # The port delays are read again against the mean arrival of the tree, and
@@ -142,7 +274,9 @@ read_both_modes
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -case_ports
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+set_dont_use $hold_blocked_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_blocked_cells
 
 # LEGALIZE
 set_placement_padding -masters $padded_masters -left 1 -right 1

@@ -30,7 +30,9 @@ global_route -start_incremental
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -case_ports \
     -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+set_dont_use $hold_blocked_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_blocked_cells
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 if {[catch {check_placement -verbose} message]} {

@@ -48,10 +48,60 @@ if {[llength $flops] < $scan_chains} {
 
 # ORDER
 # The flops are cut by x into one slice per chain, with lengths that differ
-# by one at most. Each slice is walked in an even number of columns, up and
-# down, so that every chain starts and ends at the south side of its slice.
-# The column width sqrt(3 area / flops) is the one that keeps such a walk
+# by one at most. Within a slice the flops are taken clock group by clock
+# group, so that neighbours in a chain hang on the same branch of the clock
+# tree and their shift paths need no hold cells. A group is the flops
+# behind one clock gate or the clock mux, and the free flops of one tap of
+# the tree. Each group is walked in an even number of columns, up
+# and down. The column width sqrt(3 area / flops) keeps such a walk
 # shortest.
+proc clock_groups {flops} {
+    set groups [dict create]
+    set free {}
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict lappend groups [[$driver getInst] getName] $flop
+        } else {
+            dict set free [$inst findITerm CLK] $flop
+        }
+    }
+    set part 0
+    if {[dict size $free] > 0} {
+        foreach group [merge_small [group_loads [dict keys $free] $::clock_group_gap]] {
+            dict set groups "free $part" [lmap pin $group {dict get $free $pin}]
+            incr part
+        }
+    }
+    set keyed {}
+    dict for {name group} $groups {
+        set sum 0
+        foreach flop $group {
+            incr sum [lindex $flop 1]
+        }
+        lappend keyed [list [expr {$sum / [llength $group]}] $group]
+    }
+    return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc serpentine {flops} {
+    set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+    set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+    set left [lindex $xs 0]
+    set width [expr {max([lindex $xs end] - $left, 1)}]
+    set height [expr {max([lindex $ys end] - [lindex $ys 0], 1)}]
+    set column_width [expr {sqrt(3.0 * $width * $height / [llength $flops])}]
+    set columns [expr {max(2, 2 * int(round($width / $column_width / 2.0)))}]
+    set keyed {}
+    foreach flop $flops {
+        set column [expr {min($columns - 1, int(($columns * ([lindex $flop 1] - $left)) / ($width + 1)))}]
+        set y [lindex $flop 2]
+        lappend keyed [list [lindex $flop 0] $column [expr {$column % 2 ? -$y : $y}]]
+    }
+    return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+}
+
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 set chains {}
@@ -61,20 +111,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set slice [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    set xs [lsort -integer [lmap flop $slice {lindex $flop 1}]]
-    set ys [lsort -integer [lmap flop $slice {lindex $flop 2}]]
-    set left [lindex $xs 0]
-    set width [expr {max([lindex $xs end] - $left, 1)}]
-    set height [expr {max([lindex $ys end] - [lindex $ys 0], 1)}]
-    set column_width [expr {sqrt(3.0 * $width * $height / $length)}]
-    set columns [expr {max(2, 2 * int(round($width / $column_width / 2.0)))}]
-    set keyed {}
-    foreach flop $slice {
-        set column [expr {min($columns - 1, int(($columns * ([lindex $flop 1] - $left)) / ($width + 1)))}]
-        set y [lindex $flop 2]
-        lappend keyed [list [lindex $flop 0] $column [expr {$column % 2 ? -$y : $y}]]
+    set ordered {}
+    foreach group [clock_groups $slice] {
+        lappend ordered {*}[serpentine $group]
     }
-    set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
 
     # Both ends sit on flops of the core clock, so that scan_in and scan_out
     # are core paths in operation. The last flop is no synchronizer first

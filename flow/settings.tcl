@@ -152,11 +152,28 @@ set shift_sdc constraints/shift.sdc
 set clock_ports {clk ring_clk}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_root_inset 5.0        ;# um, root buffer above the core edge
+set clock_group_gap 450        ;# um, free registers this close share a tap
+set clock_macro_gap 100        ;# um, SRAM clock pins this close share a tap
+set clock_group_least 16       ;# registers, fewer join the nearest group
+set clock_feed_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_balance_tolerance 0.05   ;# ns at ss_100C_1v60, late
+set clock_balance_samples 40
+set clock_balance_rounds 8
+set clock_max_transition 0.40   ;# ns, clock paths, as the constraints give
+set clock_branch_gap 500       ;# um, taps this close share a branch
+set clock_branch_reach 1300     ;# um, longest branch
+set clock_net_load 0.18         ;# pF estimated, most on a net above the leaves
 set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 set clock_max_skew 0.15
 set clock_max_slew 0.23         ;# ns at ss_100C_1v60, some 140 ps at typical
-set clock_buffer_distance 400   ;# um
-set hold_margin 0.10
+set clock_buffer_distance 800   ;# um
+set hold_margin 0.08
+# Hold repair pads with delay cells alone. With plain buffers allowed it
+# strings buf_1 cells, a few tens of ps each, into chains.
+set hold_blocked_cells {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*}
 set port_buffer sky130_fd_sc_hd__buf_4
 
 # Every clock net above the leaf level runs on met4 and met5 at twice the
