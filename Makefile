@@ -99,10 +99,10 @@ test: $(TEST_STEPS)
 # CLOCK TREE, ROUTING AND GDS
 # FAST_LIB is the fast corner that the settings name beside SLOW_LIB.
 # TRUNK_ROUTING_TCL (from the make include) keeps the trunk nets on their
-# layers.
+# layers, and TREE_OPTIONS_TCL gives the tree builder options of its own.
 FAST_LIB          := $(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl flow/extract.tcl $(TRUNK_ROUTING_TCL) \
+ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl flow/extract.tcl $(TRUNK_ROUTING_TCL) $(TREE_OPTIONS_TCL) \
                 $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
                 $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -111,8 +111,12 @@ KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
 .PHONY: cts grt drt finish gds final-picture check-trunk check-trunk-damaged final
 
+# CTS_SCRIPT=cts_star builds the designed star tree from the hub instead of
+# the builder's own tree. It does not yet route within the trunk rule.
+CTS_SCRIPT ?= cts
+
 cts: place
-	$(call layout_stage,cts,cts,$(LAYOUT_DIR)/place.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.rpt)
+	$(call layout_stage,cts,$(CTS_SCRIPT),$(LAYOUT_DIR)/place.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.rpt)
 	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/cts.rpt
 
 grt: cts
@@ -197,7 +201,41 @@ final-timing: finish
 		echo "$$mode $$corner: $$(sed -n 1,5p $$report | tr '\n' ' ')"; \
 	done; done; rm -f $(LAYOUT_DIR)/logs/timing_*.failed; exit $$status
 
-final: gds final-picture check-trunk check-trunk-damaged final-timing
+# CLOCK AND HOLD REPORT
+# Clock arrival, skew, clock cells and hold cells of the routed design at
+# each corner, read with the parasitics that final-timing extracts, then a
+# summary against the targets of release 1.1.
+.PHONY: clock-report clock-summary-damaged
+clock-report: final-timing
+	@rm -rf $(LAYOUT_DIR)/clock && mkdir -p $(LAYOUT_DIR)/clock $(LAYOUT_DIR)/logs
+	@for corner in slow typical fast; do \
+		( REPORT_CORNER=$$corner LAYOUT_THREADS=1 $(PNR_EXE) -exit flow/clock_report.tcl \
+			>$(LAYOUT_DIR)/logs/clock_$$corner.log 2>&1 || \
+			echo "failed" >$(LAYOUT_DIR)/logs/clock_$$corner.failed ) & \
+	done; wait; status=0; \
+	for corner in slow typical fast; do \
+		if [ -e $(LAYOUT_DIR)/logs/clock_$$corner.failed ]; then \
+			echo "$$corner: failed, see $(LAYOUT_DIR)/logs/clock_$$corner.log"; status=1; \
+		fi; \
+	done; rm -f $(LAYOUT_DIR)/logs/clock_*.failed; \
+	if [ $$status -ne 0 ]; then exit 1; fi
+	python3 flow/clock_summary.py $(LAYOUT_DIR)/clock
+
+# The summary must fail on a report without a figure, on a figure that is
+# no number, and on a missing report.
+clock-summary-damaged: clock-report
+	@for damage in 'slow.rpt:/^port_skew_ns /d' 'typical.rpt:s/^hold_cells .*/hold_cells 2,554/' 'fast.rpt:missing'; do \
+		report=$${damage%%:*}; edit=$${damage#*:}; \
+		rm -rf $(LAYOUT_DIR)/clock/damaged && mkdir -p $(LAYOUT_DIR)/clock/damaged; \
+		cp $(LAYOUT_DIR)/clock/slow.rpt $(LAYOUT_DIR)/clock/typical.rpt $(LAYOUT_DIR)/clock/fast.rpt $(LAYOUT_DIR)/clock/damaged/; \
+		if [ "$$edit" = missing ]; then rm $(LAYOUT_DIR)/clock/damaged/$$report; \
+		else sed -i "$$edit" $(LAYOUT_DIR)/clock/damaged/$$report || exit 1; fi; \
+		if python3 flow/clock_summary.py $(LAYOUT_DIR)/clock/damaged >/dev/null; then \
+			echo "the summary passed a damaged $$report ($$edit)"; exit 1; \
+		fi; \
+	done; rm -rf $(LAYOUT_DIR)/clock/damaged; echo "the summary failed on each of three damaged reports"
+
+final: gds final-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
 
 # SIGN-OFF
 # The whole design to GDS, the project's own checks on the routed netlist,
@@ -206,6 +244,31 @@ final: gds final-picture check-trunk check-trunk-damaged final-timing
 signoff: final check margins
 	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder
+	$(MAKE) ir-ends ir-ends-damaged
+
+# IR DROP FROM THE STRAP ENDS
+# The chip feeds the supply straps at their two ends only. The instance
+# powers come from the sign-off run of the same layout. The damaged copy,
+# with the grid cut under one SRAM, must fail with an open in the grid.
+IR_DIR   := build/ir
+IR_POWER ?= build/signoff/tcm_decoder/power/instances.tsv
+export IR_DIR IR_POWER
+
+.PHONY: ir-ends ir-ends-damaged
+
+ir-ends:
+	@mkdir -p $(IR_DIR)
+	@$(PNR_EXE) -exit flow/ir_ends.tcl >$(IR_DIR)/ir_ends.log 2>&1; \
+		status=$$?; grep -E '^(IR drop|net |VDD |VSS |ERROR)' $(IR_DIR)/ir_ends.log; exit $$status
+
+ir-ends-damaged:
+	@mkdir -p $(IR_DIR)
+	$(PNR_EXE) -exit flow/damage_grid.tcl
+	@LAYOUT_DIR=$(IR_DIR) IR_STAGE=damaged $(PNR_EXE) -exit flow/ir_ends.tcl >$(IR_DIR)/ir_ends_damaged.log 2>&1; \
+		status=$$?; grep -E '^ERROR' $(IR_DIR)/ir_ends_damaged.log; \
+		if [ $$status -eq 0 ]; then echo "the damaged grid passed the IR check"; exit 1; fi; \
+		if ! grep -q '^ERROR.*unconnected' $(IR_DIR)/ir_ends_damaged.log; then \
+			echo "the damaged grid failed for another reason"; exit 1; fi
 
 # HAND-OFF
 # GDS, netlists with and without supplies, the constraints of both modes,
