@@ -575,10 +575,9 @@ Power and clock distribution
   against the 3% limit, with each rail fed only over its met5 pins.
 - Each macro counts 5 mW in the IR analysis, an estimate from a typical-only
   model, since all ten are active in a sustained workload.
-- The clock trunk leaves the south pin on met4, runs east and west along the
-  band on met5 and drops on met4 to the leaf buffers. Every clock net above
-  the leaf level is routed on met4 and met5 only, at twice minimum width.
-  Met4 straps leave the trunk's tracks and the macros' pin areas free.
+- Every clock net above the leaf level is routed on met4 and met5 only, at
+  twice minimum width. Met4 straps leave the trunk's tracks and the macros'
+  pin areas free.
 - The trunk check passes only when all the wire of these nets is on met4
   and met5 at twice the least width, pin stubs aside. A pin stub is a piece
   off that rule, at most 15 um long, with an end within 10 um of a pin of
@@ -586,6 +585,82 @@ Power and clock distribution
   prints the count, total length and longest of the stubs beside its
   coverage figure, and in the design of run trial-05 it set aside 1,529
   stubs of 767 um in all, the longest 9.20 um on met3.
+
+Clock tree
+----------
+
+The clock pin sits in the widest south channel, 2175 um from the west core
+edge. Most registers lie within 1 mm of it, in the band between x = 1600
+and 2600 um, and the SRAM clock pins stand in the channels between the
+macros at x = 723 to 782 um, 2162 to 2220 um and 3601 um, on the edges
+that face the band.
+
+- The builder's tree reaches the registers, the four clock gates and the
+  clock mux. It balances the gated branches against the free ones, with
+  clkbuf_4, clkbuf_8 and clkbuf_16, 0.23 ns of slew at the register pins
+  (about 140 ps at typical, under the 150 ps limit) and at most 800 um
+  between buffers.
+- The SRAM clock pins leave the clock net while the builder works and get
+  a tree of their own: a root (clkbuf_16) at the foot of the clock channel
+  drives a branch at the hub, at the foot of the band above the pin, for
+  each pair of neighbouring pins, and each branch drives the pair's tap
+  beside the pins, through a relay halfway where the tap is more than
+  1300 um away. Macros are no sinks of the mean arrival or of the register
+  skew, and an SRAM clocked 1.5 to 2.5 ns ahead of the registers costs only
+  setup slack on its address and data paths, which have some 5 ns to
+  spare. Balanced with the registers, as in release 1.0, the SRAMs at the
+  row ends set the depth of the whole tree.
+- The builder leaves the root buffer of each clock at the foot of the
+  band, so that the outside driver of the pin would drive the wire up the
+  channel. Both roots move down to the foot of the channel, right above
+  their pins.
+- Routed and extracted, the builder's long nets read about a third more
+  capacitance than it estimated. The first net below the traceback gate
+  was estimated at 0.22 pF and extracted at 0.30 pF, with 0.50 ns of slew
+  at the slow corner. A net above the leaves estimated over 0.18 pF
+  therefore gets a second driver of the same cell beside the first, which
+  takes half of the loads, and both halves keep their level in the tree.
+- The repairs leave the tree's cells and the nets of the SRAM tree as they
+  are.
+
+The SRAM branches set the stage length. At ss_100C_1v60, clkbuf_16 gives
+an output transition of about 0.04 + 1.45 ns/pF times its load, so the
+0.40 ns clock limit less the 10% repair margin allows 0.22 pF. The routed
+clock nets on met4 and met5 at twice minimum width read 0.13 to 0.17 fF/um
+of wire and 0.12 to 0.5 ohm/um with their vias at the slow corner's
+largest RC (run trial-08, the nets over 800 um), so one clkbuf_16 drives
+about 1300 to 1500 um with its single load, and the reach of a branch is
+1300 um. The wire's own delay at that length, half of R times C, is some
+50 ps against 0.4 ns for the buffer.
+
+A star tree from the hub, with the builder only below each gate, the mux
+and each group of free registers, is in ``flow/cts_star.tcl``
+(``make cts CTS_SCRIPT=cts_star``). It reached a mean arrival of 2.7 ns at
+the slow corner, but its trees differ in depth by up to 0.75 ns, and its
+long branches did not all route within the trunk rule. The run record of
+trial-07 gives the figures.
+
+Hold
+----
+
+- Hold repair pads with delay cells alone (dlygate4sd1 to sd3 and
+  clkdlybuf4s25/s50). With plain buffers allowed it chose buf_1 for each
+  step of a few tens of picoseconds and chained them, so that in release
+  1.0 1,026 of the 2,554 hold cells drove further hold cells. One delay
+  cell covers a step of 0.2 to 0.5 ns at ff_n40C_1v95.
+- The hold margin is 0.08 ns on top of the constraints' 0.05 ns
+  uncertainty. Between the repair on global routes and the routed,
+  extracted design timed one corner a session, the worst hold slack at the
+  fast corner fell by 52 ps in release 1.0 and by 69 ps and 30 ps in two
+  layouts routed with the star tree of run trial-07. The margin covers the
+  largest of these with 10 ps to spare.
+- The scan chains are ordered by clock group: within the slice of each
+  chain the flops are taken group by group (behind one gate, behind the
+  mux, or one group of free registers), each walked in columns. Neighbours
+  in a chain then hang on one tree, and a shift path needs no hold cell
+  unless the two flops sit on different leaves of that tree.
+- The ports have budgets of 0.0 ns for hold. An input or output port that
+  needs padding gets it in its port buffer's net like any other end.
 
 Sign-off
 --------
