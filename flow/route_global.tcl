@@ -30,6 +30,13 @@ global_route -start_incremental
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -case_ports \
     -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+
+# POWER RECOVERY
+# Setup has some 1.8 ns to spare at the slow corner. Cells off the late
+# paths are sized down for area and power, with their pins and logic kept
+# for the equivalence proof. Hold is repaired after it.
+repair_timing -recover_power $recover_power_percent -skip_pin_swap
+
 set_dont_use $hold_blocked_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_blocked_cells

@@ -189,6 +189,7 @@ set stub_length 15.0            ;# um, longest piece that counts as a pin stub
 # The slow corner's largest RC reads wires some 11% over the rules the flow
 # extracts with, which makes wire slews some 20% longer.
 set route_repair_margin 20      ;# percent of slew and load limits
+set recover_power_percent 100   ;# share of the paths with slack given to area and power
 # Routed wires are extracted for each corner with the kit's rules of that
 # corner's RC (largest at slow, smallest at fast), as the sign-off times
 # them, so that the last repair sees the slews and hold times that sign-off

@@ -91,3 +91,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low"
+
+# RELEASE 1.1
+# The clock tree, hold repair and power recovery of release 1.1 are to save
+# area against release 1.0 (316,338 um2 in run trial-06).
+[[goal]]
+figure = "cell_area_um2"
+max = 305000
