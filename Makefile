@@ -109,7 +109,7 @@ CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-.PHONY: cts grt drt finish gds final-picture check-trunk check-trunk-damaged final
+.PHONY: cts grt drt finish gds final-picture clock-picture check-trunk check-trunk-damaged final
 
 # CTS_SCRIPT=cts_star builds the designed star tree from the hub instead of
 # the builder's own tree. It does not yet route within the trunk rule.
@@ -145,6 +145,12 @@ final-picture: finish
 	@tclsh flow/stage.tcl -name final_picture -dir $(LAYOUT_DIR) \
 		-in "flow/settings.tcl flow/picture.tcl $(LAYOUT_DIR)/final.def" -out $(LAYOUT_DIR)/final.png \
 		-- env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD_EXE) -exit flow/picture.tcl
+
+# The clock nets alone over the cells and macros.
+clock-picture: finish
+	@tclsh flow/stage.tcl -name clock_picture -dir $(LAYOUT_DIR) \
+		-in "flow/settings.tcl flow/clock_picture.tcl $(LAYOUT_DIR)/final.def" -out $(LAYOUT_DIR)/clock.png \
+		-- env QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit flow/clock_picture.tcl
 
 # TRUNK CHECK
 # $(call trunk_check,DEF,LOG) leaves the exit status of the check in the
@@ -235,7 +241,7 @@ clock-summary-damaged: clock-report
 		fi; \
 	done; rm -rf $(LAYOUT_DIR)/clock/damaged; echo "the summary failed on each of three damaged reports"
 
-final: gds final-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
+final: gds final-picture clock-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
 
 # SIGN-OFF
 # The whole design to GDS, the project's own checks on the routed netlist,
