@@ -110,6 +110,36 @@ area is standard-cell area without the SRAMs.
      - 0
      - 32,220
      - 316,338
+   * - trial-07, 13 layouts
+     - none, scratch states of the clock tree script
+     - routed, clock report, no sign-off
+     - +0.87 to +1.90
+     - 0
+     - +0.05 to +0.10
+     - 0
+     - not run
+     - not read
+     - not read
+   * - trial-08
+     - 6b0544d
+     - GDS, full sign-off, SIGNOFF PASS
+     - +1.844
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 29,907
+     - 307,994
+   * - trial-09
+     - 2f96346
+     - GDS, full sign-off and release run, SIGNOFF PASS
+     - +0.389
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 29,802
+     - 303,974
 
 Records
 -------
@@ -122,6 +152,10 @@ Records
   by register, the clock tree's latency traced, the flow's timing set beside
   the sign-off's, and the band's density measured.
 - ``trial-06-release.rst``: the sign-off and the release run of release 1.0.
+- ``trial-07-clock-trials.rst``: the clock tree trials for release 1.1, the
+  designed star tree among them.
+- ``trial-09-release.rst``: the sign-off and the release run of release
+  1.1, with the sign-off of trial-08 before power recovery.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-05 and
-again, unchanged, in trial-06.
+``signoff.csv`` holds the figures that the sign-off recorded in trial-09.
+Those of trial-05 and trial-06 are in its history at commit f5925e1.

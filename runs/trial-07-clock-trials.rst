@@ -88,51 +88,67 @@ worked and given a tree of their own, early.
      - B2
      - B3
      - B4
+     - B5
    * - change
      - SRAMs off the tree, one SRAM root
      - B1, builder's root at the pin
      - B2, SRAM tree with branches and relays
      - B3, trunk wire values of the extraction
+     - B3, second drivers on heavy nets
    * - clk mean arrival, func
      - 3.594 ns
      - 3.354 ns
      - 3.356 ns
      - 4.343 ns
+     - 3.243 ns
    * - register skew
      - 0.351 ns
      - 0.356 ns
      - 0.327 ns
      - 0.389 ns
+     - 0.369 ns
    * - port-register skew, both modes
      - 0.220 ns
      - 0.209 ns
      - 0.215 ns
      - 0.258 ns
+     - 0.230 ns
    * - hold cells
      - 823
      - 828
      - 818
      - not read
+     - 480
    * - worst setup, func
      - +1.871 ns
      - not read
      - +1.897 ns
      - not read
+     - +1.826 ns
 
 B1 drove all ten SRAM taps from one root, whose net broke the clock slew
 limit (1.275 ns at a tap's input), and B2 left the root's net short of the
-trunk rule. B3 is the tree of release 1.1. It also had one clock slew over
-the limit (0.501 ns) inside a gated tree, because the repairs had been kept
-off every clock net; in the release they are kept off the SRAM tree only.
-B4 set the wire values of met4 and met5 to those read from the extracted
-trunk nets before the builder ran, and came out later and wider. Leaf
-distances of 600, 1000 and 1200 um gave 4.09, 3.51 and 4.03 ns of mean
-arrival before routing, against 3.04 ns at 800 um, so 800 um was kept.
+trunk rule. B3 had one clock slew over the limit (0.501 ns) at the far end
+of the first net below the traceback gate, estimated at 0.22 pF and
+extracted at 0.30 pF. B4 set the wire values of met4 and met5 to those of
+the extracted trunk nets before the builder ran (0.14 fF/um, and 0.18 fF/um
+in a second try that gave 4.168 ns and 0.553 ns), and came out later and
+wider both times, with a slew fault still there in the second. B5 gave
+each clock net above the leaves estimated over 0.18 pF a second driver for
+half of its loads, which cleared that fault, and its hold cells fell from
+818 to 480; the cause of that fall was not traced.
+Its ring_clk root, left at the foot of the band, then drove the wire up
+the channel from the pin's outside driver at 0.432 ns of slew. The release
+(run trial-08) is B5 with the ring_clk root moved down to its pin as well.
+Leaf distances of 600, 700, 1000 and 1200 um gave 4.09, 3.98, 3.51 and
+4.03 ns of mean arrival before routing, against 3.04 ns at 800 um, so
+800 um was kept.
 
 In B3 the registers of the input unit at the west end arrive 0.21 ns
-before the mean and the gated trees up to 0.15 ns after it. The builder
-had the whole tree within 28 ps before routing, so the spread comes from
-the routed wires of the long branches.
+before the mean, and in B5 the capture registers of the points buffers
+0.23 ns before it. The builder had the whole tree within 28 to 35 ps
+before routing, so the spread comes from the routed wires of the long
+branches.
 
 Not checked: the sign-off, DRC and LVS on any of these layouts, and the
 timing of the SRAM paths of the star with its early SRAM clocks.
