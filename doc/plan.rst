@@ -625,13 +625,14 @@ that face the band.
 
 The SRAM branches set the stage length. At ss_100C_1v60, clkbuf_16 gives
 an output transition of about 0.04 + 1.45 ns/pF times its load, so the
-0.40 ns clock limit less the 10% repair margin allows 0.22 pF. The routed
-clock nets on met4 and met5 at twice minimum width read 0.13 to 0.17 fF/um
-of wire and 0.12 to 0.5 ohm/um with their vias at the slow corner's
-largest RC (run trial-08, the nets over 800 um), so one clkbuf_16 drives
-about 1300 to 1500 um with its single load, and the reach of a branch is
-1300 um. The wire's own delay at that length, half of R times C, is some
-50 ps against 0.4 ns for the buffer.
+0.40 ns clock limit less the 10% repair margin allows 0.22 pF. The 16
+routed clock nets over 800 um, on met4 and met5 at twice minimum width,
+read 0.11 to 0.20 fF/um of wire and 0.13 to 0.41 ohm/um with their vias at
+the slow corner's largest RC (run trial-08), so one clkbuf_16 drives 1100
+to 1900 um with a single load, and the reach of a branch is 1300 um. The
+wire's own delay at that length, half of R times C, is 20 to 40 ps against
+some 0.4 ns for the buffer, so the buffer's load and not the wire's
+resistance sets the stage length.
 
 A star tree from the hub, with the builder only below each gate, the mux
 and each group of free registers, is in ``flow/cts_star.tcl``
@@ -659,8 +660,16 @@ Hold
   mux, or one group of free registers), each walked in columns. Neighbours
   in a chain then hang on one tree, and a shift path needs no hold cell
   unless the two flops sit on different leaves of that tree.
-- The ports have budgets of 0.0 ns for hold. An input or output port that
-  needs padding gets it in its port buffer's net like any other end.
+- The ports have budgets of 0.0 ns for hold, which leave an output only
+  its register's clock-to-output, some 0.2 ns at the fast corner, against
+  the 0.05 ns of uncertainty and the register's offset from the mean
+  arrival. Hold repair therefore sizes the port buffers of ``out_data`` and
+  ``out_valid`` into delay cells rather than adding cells of its own.
+- On global routes, after setup repair, the cells off the late paths are
+  sized down for area and power. In run trial-09 that took the cell area
+  from 307,994 to 303,974 um2 and the workload power from 102.7 to
+  102.2 mW, for a worst setup slack of +0.39 ns at the slow corner in
+  place of +1.84 ns.
 
 Sign-off
 --------
