@@ -138,8 +138,10 @@ each clock net above the leaves estimated over 0.18 pF a second driver for
 half of its loads, which cleared that fault, and its hold cells fell from
 818 to 480; the cause of that fall was not traced.
 Its ring_clk root, left at the foot of the band, then drove the wire up
-the channel from the pin's outside driver at 0.432 ns of slew. The release
-(run trial-08) is B5 with the ring_clk root moved down to its pin as well.
+the channel from the pin's outside driver at 0.432 ns of slew. The tree of
+the sign-off run trial-08 is B5 with the ring_clk root moved down to its
+pin as well, and release 1.1 (run trial-09) adds power recovery on global
+routes.
 Leaf distances of 600, 700, 1000 and 1200 um gave 4.09, 3.98, 3.51 and
 4.03 ns of mean arrival before routing, against 3.04 ns at 800 um, so
 800 um was kept.
