@@ -32,7 +32,7 @@ place: pdn
 	$(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb,$(LAYOUT_DIR)/scan_swap.odb)
 	$(call layout_stage,global,place,$(LAYOUT_DIR)/scan_swap.odb,$(LAYOUT_DIR)/global.odb)
 	$(call layout_stage,stitch,scan_stitch,$(LAYOUT_DIR)/global.odb,$(LAYOUT_DIR)/stitch.odb $(LAYOUT_DIR)/scan_chains.rpt)
-	$(call layout_stage,place,detail_place,$(LAYOUT_DIR)/stitch.odb,$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/place.rpt)
+	$(call layout_stage,place,detail_place,$(LAYOUT_DIR)/stitch.odb flow/spares.tcl,$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/place.rpt)
 	@cat $(LAYOUT_DIR)/place.rpt
 
 $(LAYOUT_DIR)/place.v: place ;
@@ -54,6 +54,20 @@ check-damaged: place
 	tclsh flow/damage_def.tcl $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/damaged.def
 	@$(call floorplan_check,$(LAYOUT_DIR)/damaged.def,check_damaged); \
 	if [ $$status -eq 0 ]; then echo "the damaged copy passed the check"; exit 1; fi
+
+# The check must fail on each of three copies of the placed design: a
+# register out of its chain, the test cluster moved from its pins, and a
+# grid cluster removed. Each copy must fail on its own item and no other.
+.PHONY: check-spares-damaged
+check-spares-damaged: place
+	tclsh flow/damage_spares.tcl $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)
+	@for fault in chain:scan_chains test_cluster:spare_pins grid_cluster:spare_reach; do \
+		copy=$${fault%%:*}; item=$${fault#*:}; \
+		$(call floorplan_check,$(LAYOUT_DIR)/damaged_$$copy.def,check_damaged_$$copy); \
+		if [ $$status -eq 0 ]; then echo "the $$copy copy passed the check"; exit 1; fi; \
+		if [ "$$(grep -E '^(FAIL|ERROR)' $(LAYOUT_DIR)/logs/check_damaged_$$copy.log | cut -d: -f1)" != "FAIL $$item" ]; then \
+			echo "the $$copy copy did not fail on $$item alone"; exit 1; fi; \
+	done; echo "each damaged copy failed on its own item"
 
 # PICTURE
 picture: place
@@ -90,7 +104,7 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-TEST_STEPS := ci check-damaged margins scan-sim scan-sim-broken reset-check reset-check-broken \
+TEST_STEPS := ci check-damaged check-spares-damaged margins scan-sim scan-sim-broken reset-check reset-check-broken \
               reset-check-netlist mutant-proofs function early
 
 test: $(TEST_STEPS)

@@ -437,8 +437,13 @@ check routing_layers {
 # SCAN CHAINS
 set scan_flops {}
 set plain_flops {}
+set idle_spare_flops {}
 foreach inst [$block getInsts] {
-    if {[is_scan_flop [$inst getMaster]]} {
+    if {[is_idle_spare $inst]} {
+        if {[is_scan_flop [$inst getMaster]]} {
+            lappend idle_spare_flops $inst
+        }
+    } elseif {[is_scan_flop [$inst getMaster]]} {
         lappend scan_flops $inst
     } elseif {[is_flop [$inst getMaster]]} {
         lappend plain_flops $inst
@@ -494,6 +499,31 @@ check scan_chains {
         }
         lappend lengths $length
     }
+    # The spare check takes a spare in use only if it is among these.
+    set chained $seen
+    set functional {}
+    set spare {}
+    foreach inst $scan_flops {
+        if {![dict exists $seen [$inst getName]]} {
+            if {[is_spare $inst]} {
+                lappend spare [$inst getName]
+            } else {
+                lappend functional [$inst getName]
+            }
+        }
+    }
+    set missing {}
+    foreach {one many names} [list "functional register" "functional registers" $functional \
+                                  "spare register in use" "spare registers in use" $spare] {
+        if {[llength $names] == 1} {
+            lappend missing "the $one [lindex $names 0]"
+        } elseif {[llength $names] > 1} {
+            lappend missing "[llength $names] $many such as [lindex $names 0]"
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "the chains hold [dict size $seen] of [llength $scan_flops] scan flops, missing [join $missing { and }]"
+    }
     if {[dict size $seen] != [llength $scan_flops]} {
         error "the chains hold [dict size $seen] of [llength $scan_flops] scan flops"
     }
@@ -501,8 +531,8 @@ check scan_chains {
     if {$spread > 1} {
         error "chain lengths $lengths differ by $spread"
     }
-    format "%d chains of %s flops, none ending on one of %d synchronizer first stages" \
-        $scan_chains [join $lengths /] [llength $first_stages]
+    format "%d chains of %s flops, none ending on one of %d synchronizer first stages, %d idle spare registers left out" \
+        $scan_chains [join $lengths /] [llength $first_stages] [llength $idle_spare_flops]
 }
 
 check scan_enable {
@@ -524,7 +554,7 @@ check scan_enable {
     }
     set total 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCE] ne "NULL"} {
+        if {[$inst findITerm SCE] ne "NULL" && ![is_idle_spare $inst]} {
             incr total
         }
     }
@@ -535,6 +565,217 @@ check scan_enable {
         error "$scan_enable_port drives $direct SCE pins without a buffer"
     }
     format "%s reaches all %d SCE pins through buffers" $scan_enable_port $total
+}
+
+# SPARE CELLS
+# Spares are named spare_<cluster>_<function>. The share counts every
+# placed standard cell but taps and fill.
+set standard_cells 0
+set spares {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master || [$master getName] in $fill_cells} {
+        continue
+    }
+    incr standard_cells
+    if {[is_spare $inst]} {
+        lappend spares $inst
+    }
+}
+set clusters [dict create]
+set misnamed {}
+foreach inst $spares {
+    if {[regexp {^spare_([^_]+)_([^_]+)$} [$inst getName] -> cluster function]} {
+        dict lappend clusters $cluster [list $function $inst]
+    } else {
+        lappend misnamed [$inst getName]
+    }
+}
+
+proc box_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+check spare_share {
+    if {[llength $spares] == 0} {
+        error "no spare cells among $standard_cells standard cells"
+    }
+    lassign $spare_share least most
+    set share [expr {100.0 * [llength $spares] / $standard_cells}]
+    if {$share < $least || $share > $most} {
+        error [format "%d spares are %.2f%% of %d standard cells, outside %.1f to %.1f%%" \
+            [llength $spares] $share $standard_cells $least $most]
+    }
+    format "%d spares in %d clusters are %.2f%% of %d standard cells (%.1f to %.1f%%)" \
+        [llength $spares] [dict size $clusters] $share $standard_cells $least $most
+}
+
+# A spare register in use passes only in a chain. A spare gate in use is
+# part of an ECO's logic and is counted.
+check spare_cells {
+    if {[llength $misnamed] > 0} {
+        error "[llength $misnamed] spares not named spare_<cluster>_<function>, such as [lindex $misnamed 0]"
+    }
+    if {[dict size $clusters] == 0} {
+        error "no spare clusters"
+    }
+    set idle 0
+    set stitched 0
+    set gates 0
+    foreach inst $spares {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            error "[$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        if {[is_idle_spare $inst]} {
+            incr idle
+        } elseif {![is_scan_flop [$inst getMaster]]} {
+            incr gates
+        } elseif {![info exists chained]} {
+            error "[$inst getName] is in use, and the chains could not be traced"
+        } elseif {![dict exists $chained [$inst getName]]} {
+            error "[$inst getName] is in use and in no chain"
+        } else {
+            incr stitched
+        }
+    }
+    set mix [dict create {*}$spare_mix tie $tie_master]
+    dict for {cluster members} $clusters {
+        set found [dict create]
+        foreach member $members {
+            lassign $member function inst
+            if {![dict exists $mix $function]} {
+                error "[$inst getName] is no function of the spare mix"
+            }
+            if {[dict exists $found $function]} {
+                error "cluster $cluster has $function twice"
+            }
+            if {[[$inst getMaster] getName] ne [dict get $mix $function]} {
+                error "[$inst getName] is a [[$inst getMaster] getName], not a [dict get $mix $function]"
+            }
+            dict set found $function 1
+        }
+        if {[dict size $found] != [dict size $mix]} {
+            set lacking [lmap function [dict keys $mix] {
+                if {[dict exists $found $function]} continue
+                set function
+            }]
+            error "cluster $cluster lacks [join $lacking {, }]"
+        }
+    }
+    format "%d clusters of the %d-cell mix, all fixed, %d idle, %d registers in use and chained, %d gates in use" \
+        [dict size $clusters] [dict size $mix] $idle $stitched $gates
+}
+
+check spare_reach {
+    set targets {}
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![is_scan_flop $master] && ![is_flop $master]} {
+            continue
+        }
+        if {[is_spare $inst]} {
+            lappend targets $inst {*}[box_center $inst]
+        } else {
+            lappend registers $inst
+        }
+    }
+    if {[llength $targets] == 0} {
+        error "no spare registers"
+    }
+    if {[llength $registers] == 0} {
+        error "no registers"
+    }
+    set reach [dbu $spare_register_reach]
+    set worst -1
+    set beyond 0
+    foreach inst $registers {
+        lassign [box_center $inst] x y
+        set nearest inf
+        foreach {spare spare_x spare_y} $targets {
+            set distance [expr {hypot($x - $spare_x, $y - $spare_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_spare $spare
+            }
+        }
+        if {$nearest > $reach} {
+            incr beyond
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_register $inst
+            set worst_spare $nearest_spare
+        }
+    }
+    set text [format "%s is %.1f um from the nearest spare register %s" \
+        [$worst_register getName] [microns $worst] [$worst_spare getName]]
+    if {$beyond > 0} {
+        error [format "%d of %d registers are over %.0f um from a spare register, the worst %s" \
+            $beyond [llength $registers] $spare_register_reach $text]
+    }
+    format "%d registers within %.0f um of %d spare registers, the worst %s" \
+        [llength $registers] $spare_register_reach [expr {[llength $targets] / 3}] $text
+}
+
+# Each pin group needs a cluster center near one of its pins, whichever
+# cluster that is.
+check spare_pins {
+    set centers {}
+    dict for {cluster members} $clusters {
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            lassign [box_center [lindex $member 1]] member_x member_y
+            set x [expr {$x + $member_x}]
+            set y [expr {$y + $member_y}]
+        }
+        lappend centers $cluster [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    }
+    if {[llength $centers] == 0} {
+        error "no spare clusters"
+    }
+    set reach [dbu $spare_pin_reach]
+    set figures {}
+    set faults {}
+    foreach {group patterns} $spare_pin_groups {
+        set nearest inf
+        set pins 0
+        foreach bterm [$block getBTerms] {
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} {
+                continue
+            }
+            incr pins
+            set box [$bterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            foreach {cluster x y} $centers {
+                set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set nearest_cluster $cluster
+                }
+            }
+        }
+        if {$pins == 0} {
+            error "no port matches the pin group $group ($patterns)"
+        }
+        lappend figures [format "%s %.1f um (%s)" $group [microns $nearest] $nearest_cluster]
+        if {$nearest > $reach} {
+            lappend faults [format "%s is %.1f um from the nearest cluster center (%s)" $group [microns $nearest] $nearest_cluster]
+        }
+    }
+    if {[llength $faults] > 0} {
+        error [format "%s, over %.0f um" [join $faults ", "] $spare_pin_reach]
+    }
+    format "nearest cluster within %.0f um of each pin group, %s" $spare_pin_reach [join $figures ", "]
 }
 
 puts "$passed passed, $failed failed"

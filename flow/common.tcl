@@ -275,6 +275,44 @@ proc is_scan_flop {master} {
     return [regexp "^${::cell_prefix}se?df\[a-z\]+_\[0-9\]+\$" [$master getName]]
 }
 
+# SPARES
+# A spare is idle while no pin of it reads a net other than a tie cell's
+# output and no output drives a net. Only idle spares stay out of the scan
+# chains and out of the register counts.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+proc is_idle_spare {inst} {
+    if {![is_spare $inst]} {
+        return 0
+    }
+    if {[[$inst getMaster] getName] eq $::tie_master} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        } else {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return 0
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::tie_master} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # NETLIST TRACING
 # Buffers and inverters that repair puts on a net are looked through.
 proc is_repeater {master} {

@@ -22,6 +22,11 @@ if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
 
+# SPARES
+# Spare clusters go into free sites after legalization, so that the logic
+# and the clock sinks stay where they would be without them.
+source flow/spares.tcl
+
 # REPORTS
 estimate_parasitics -placement
 set report $layout_dir/place.rpt

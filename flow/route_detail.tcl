@@ -73,6 +73,12 @@ if {[llength $leftover] > 0} {
 extract_both_corners route_pre
 global_route -start_incremental
 repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
+
+# POWER RECOVERY ON ROUTED WIRES
+# The recovery on global routes is taken back where it saves too little
+# area for its slack, and the slew repair above then sizes up the cells it
+# left small. Cells off the late paths are sized down once more here.
+repair_timing -recover_power $recover_power_percent -skip_pin_swap
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental

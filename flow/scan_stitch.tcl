@@ -22,7 +22,12 @@ proc port_net {name} {
 
 # SCAN FLOPS
 set flops {}
+set idle_spares 0
 foreach inst [$block getInsts] {
+    if {[is_idle_spare $inst]} {
+        incr idle_spares
+        continue
+    }
     if {[is_flop [$inst getMaster]]} {
         fail "[$inst getName] was not swapped for a scan flop"
     }
@@ -41,7 +46,7 @@ foreach flop $flops {
     }
 }
 puts "scan flops: [llength $flops], [dict size $core_flops] of them on $scan_clock alone,\
-    synchronizer first stages: [llength $first_stages]"
+    synchronizer first stages: [llength $first_stages], idle spare cells left out: $idle_spares"
 if {[llength $flops] < $scan_chains} {
     fail "[llength $flops] scan flops for $scan_chains chains"
 }

@@ -2,7 +2,8 @@
 set design tcm_decoder
 set threads $::env(LAYOUT_THREADS)
 set netlist $::env(SYNTH_NETLIST)
-set func_sdc constraints/func.sdc
+# An ECO times its database with the constraints of its own copy.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 
 # KIT
@@ -140,13 +141,44 @@ set max_fanout 20
 set repair_margin 10            ;# percent of slew and load limits left for routing
 set max_displacement 50
 
+# SPARE CELLS
+# One mix in every cluster, as the plan derives it. The cluster grid is
+# fine enough that every point of the band lies within 250 um of a spare
+# register, and the densest grid cells get a second cluster.
+set spare_mix {
+    inv0   sky130_fd_sc_hd__inv_2
+    inv1   sky130_fd_sc_hd__inv_2
+    nand2  sky130_fd_sc_hd__nand2_2
+    nor2   sky130_fd_sc_hd__nor2_2
+    and2   sky130_fd_sc_hd__and2_2
+    or2    sky130_fd_sc_hd__or2_2
+    xor2   sky130_fd_sc_hd__xor2_2
+    mux2   sky130_fd_sc_hd__mux2_2
+    buf    sky130_fd_sc_hd__buf_2
+    sdfrtp sky130_fd_sc_hd__sdfrtp_1
+    sdfrtn sky130_fd_sc_hd__sdfrtn_1
+}
+set spare_tie_high {nand2/A nand2/B and2/A and2/B xor2/A xor2/B mux2/A1}
+set spare_pitch 330.0           ;# um, grid of clusters over the band
+set spare_dense_clusters 6
+set spare_pin_inset 30.0        ;# um from the core edge
+set spare_pin_groups {
+    west {in_*}
+    east {out_*}
+    ring {ring_*}
+    test {test_mode scan_* rst_n}
+}
+set spare_register_reach 250.0  ;# um, register to the nearest spare register
+set spare_pin_reach 100.0       ;# um, pin group to its cluster
+set spare_share {1.0 2.0}       ;# percent of the placed standard cells
+
 # CORNERS AND MODES
 # Hold is repaired at the fast corner. The SRAMs have a typical view only,
 # which serves both corners. From the clock tree on, the shift mode is
 # timed beside func, because its scan and reset paths have hold and
 # removal checks of their own.
 set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set shift_sdc constraints/shift.sdc
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 
 # CLOCK TREE
 set clock_ports {clk ring_clk}
