@@ -105,7 +105,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 TEST_STEPS := ci check-damaged check-spares-damaged margins scan-sim scan-sim-broken reset-check reset-check-broken \
-              reset-check-netlist mutant-proofs function early
+              reset-check-netlist mutant-proofs function early eco-function
 
 test: $(TEST_STEPS)
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
@@ -258,13 +258,14 @@ clock-summary-damaged: clock-report
 final: gds final-picture clock-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
 
 # SIGN-OFF
-# The whole design to GDS, the project's own checks on the routed netlist,
-# then the sign-off itself.
+# The base to GDS, the project's own checks on its routed netlist and the
+# sign-off itself, then the same for the ECO on the base's database.
 .PHONY: signoff
 signoff: final check margins
 	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder
 	$(MAKE) ir-ends ir-ends-damaged
+	$(MAKE) eco-signoff
 
 # IR DROP FROM THE STRAP ENDS
 # The chip feeds the supply straps at their two ends only. The instance
@@ -289,6 +290,91 @@ ir-ends-damaged:
 		if [ $$status -eq 0 ]; then echo "the damaged grid passed the IR check"; exit 1; fi; \
 		if ! grep -q '^ERROR.*unconnected' $(IR_DIR)/ir_ends_damaged.log; then \
 			echo "the damaged grid failed for another reason"; exit 1; fi
+
+# ECO: RING_OUT FROM THE FALLING EDGE
+# The patches in eco/ go onto a copy of the sources, the bench and the
+# constraints, and the copy is synthesized as the reference of the ECO's
+# equivalence and RTL checks. Two bench runs of the copy drive ring_clk
+# high for 55 and 45 ns of its period, the ends of its duty cycle. The ECO itself is a script on the base's
+# routed database, whose own scripts and sources stay as they are.
+ECO_DIR        := build/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_PATCHES    := eco/ring_out_rtl.patch eco/ring_out_tb.patch eco/ring_out_sdc.patch
+ECO_COPIED     := $(RTL_FILES) tb/tcm_decoder_tb.sv constraints/func.sdc constraints/shift.sdc
+ECO_FUNC_SDC   := $(ECO_SRC)/constraints/func.sdc
+ECO_SHIFT_SDC  := $(ECO_SRC)/constraints/shift.sdc
+ECO_CONFIG     := signoff/tcm_decoder_eco.toml
+ECO_SIGNOFF    := build/signoff/tcm_decoder-eco
+ECO_MAKE       := $(MAKE) -o finish LAYOUT_DIR=$(ECO_LAYOUT_DIR) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC)
+
+$(ECO_DIR)/inputs.sha256: $(ECO_COPIED) $(ECO_PATCHES) design.json flow/eco_design.py FORCE
+	$(content_stamp)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) <$$patch || exit 1; \
+	done
+	python3 flow/eco_design.py --design design.json --copy $(ECO_SRC) --out $@ \
+		--extend-run "+test=resets" "+ring_duty=55" --add-run "+test=ring +ring_duty=45"
+
+.PHONY: eco-copy eco-synth eco eco-final eco-check eco-function eco-signoff
+
+eco-copy: $(ECO_DIR)/design.json
+
+eco-synth: eco-copy
+	$(MAKE) synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
+
+# The bench, the design and the lock checks on the patched copy.
+eco-function: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_function
+
+ECO_INPUTS := $(STAGE_INPUTS) $(ROUTE_INPUTS) flow/eco_ring_out.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) \
+              $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.rpt
+
+eco: finish eco-copy
+	@tclsh flow/stage.tcl -name final -dir $(ECO_LAYOUT_DIR) -in "$(ECO_INPUTS)" \
+		-out "$(addprefix $(ECO_LAYOUT_DIR)/,final.odb final.def final.v final.rpt scan_chains.rpt)" -env LAYOUT_THREADS \
+		-- env LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_BASE_DIR=$(LAYOUT_DIR) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+		$(PNR_EXE) -exit flow/eco_ring_out.tcl
+	@sed '/^Clock/,$$d' $(ECO_LAYOUT_DIR)/final.rpt
+
+# GDS, pictures, trunk check, timing and clock report of the changed
+# database, by the base's own targets.
+eco-final: eco
+	$(ECO_MAKE) final
+
+eco-check: eco
+	@$(call floorplan_check,$(ECO_LAYOUT_DIR)/final.def,eco_check); exit $$status
+
+eco-signoff: eco-final eco-check eco-synth
+	$(ECO_MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(ECO_LAYOUT_DIR)/final.v SIM_CHAIN_REPORT=$(ECO_LAYOUT_DIR)/scan_chains.rpt
+	$(MAKE) ring-out-timing ring-out-timing-base
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out $(ECO_SIGNOFF)
+	$(MAKE) ir-ends LAYOUT_DIR=$(ECO_LAYOUT_DIR) IR_DIR=$(ECO_DIR)/ir IR_POWER=$(ECO_SIGNOFF)/power/instances.tsv
+
+# RING OUTPUT TIMING
+# The earliest and latest change of ring_out at both ends of the duty cycle
+# of ring_clk, timed with the ECO's constraints, and the paths into the
+# falling-edge register at the earliest fall. The base must fail.
+RING_OUT_TIMING := $(PNR_EXE) -exit flow/ring_out_timing.tcl
+
+.PHONY: ring-out-timing ring-out-timing-base
+ring-out-timing: eco-copy
+	@LAYOUT_DIR=$(ECO_LAYOUT_DIR) RING_SDC=$(ECO_FUNC_SDC) RING_TIMING_DIR=$(ECO_DIR)/ring_out \
+		LAYOUT_THREADS=3 $(RING_OUT_TIMING)
+
+ring-out-timing-base: eco-copy
+	@mkdir -p $(ECO_DIR)
+	@LAYOUT_DIR=$(LAYOUT_DIR) RING_SDC=$(ECO_FUNC_SDC) RING_TIMING_DIR=$(ECO_DIR)/ring_out_base \
+		LAYOUT_THREADS=3 $(RING_OUT_TIMING) >$(ECO_DIR)/ring_out_base.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|ERROR)' $(ECO_DIR)/ring_out_base.log; \
+		if [ $$status -eq 0 ]; then echo "the base passed the ring_out check"; exit 1; fi; \
+		grep -q '^FAIL earliest ring_out change' $(ECO_DIR)/ring_out_base.log || \
+			{ echo "the base failed the ring_out check for another reason"; exit 1; }; \
+		echo "the base failed the ring_out check as expected"
 
 # HAND-OFF
 # GDS, netlists with and without supplies, the constraints of both modes,

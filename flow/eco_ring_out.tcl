@@ -1,0 +1,349 @@
+source flow/settings.tcl
+source flow/common.tcl
+set trunk_procs_only 1
+source flow/check_trunk.tcl
+
+# READ
+# The base's routed database with its fill. No cell is added, moved or
+# removed: the change connects idle spares and reroutes the nets it touches.
+set base_dir $::env(ECO_BASE_DIR)
+read_db $base_dir/final.odb
+set_thread_count $threads
+read_corners
+read_both_modes
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+proc center {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+# The idle spare of one function nearest to a point.
+proc nearest_spare {function point} {
+    set best NULL
+    set best_distance inf
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_*_$function [$inst getName]] || ![is_idle_spare $inst]} {
+            continue
+        }
+        set distance [distance [center $inst] $point]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        fail "no idle spare $function is left"
+    }
+    return $best
+}
+
+# Of the given pins, the one nearest to a point.
+proc nearest_pin {iterms point} {
+    set best NULL
+    set best_distance inf
+    foreach iterm $iterms {
+        set distance [distance [center $iterm] $point]
+        if {$distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        fail "no pin to connect near [microns [lindex $point 0]] [microns [lindex $point 1]] um"
+    }
+    return $best
+}
+
+# THE BASE'S RING OUTPUT
+# ring_out is driven by its port buffer, whose input carries bit 0 of the
+# segment, through repair buffers or not.
+set port [$block findBTerm ring_out]
+set port_net [$port getNet]
+set port_driver [$port_net getFirstOutput]
+if {$port_driver eq "NULL" || ![is_repeater [[$port_driver getInst] getMaster]]} {
+    fail "ring_out is not driven by a port buffer"
+}
+set port_buffer [$port_driver getInst]
+set port_input [$port_buffer findITerm A]
+set segment_net [$port_input getNet]
+set segment_flop [[$segment_net getFirstOutput] getInst]
+while {[is_repeater [$segment_flop getMaster]]} {
+    set segment_flop [[[[$segment_flop findITerm A] getNet] getFirstOutput] getInst]
+}
+if {![is_scan_flop [$segment_flop getMaster]] || ![string match *segment* [$segment_flop getName]]} {
+    fail "the port buffer of ring_out is fed by [$segment_flop getName], not a segment register"
+}
+set reset_net [net_of $segment_flop RESET_B]
+puts "ring_out: [$port_buffer getName] fed by [$segment_flop getName], reset [$reset_net getName]"
+
+# SPARES
+# The register goes next to the segment's bit 0, which keeps its data and
+# clock nets short. The port path may be long, because it has half a ring
+# period.
+set register [nearest_spare sdfrtn [center $segment_flop]]
+set register_point [center $register]
+set gate [nearest_spare or2 $register_point]
+set select [nearest_spare mux2 $register_point]
+foreach inst [list $register $gate $select] {
+    puts [format "spare %-22s %-28s at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
+        {*}[lmap value [center $inst] {microns $value}]]
+}
+
+# NETS TO JOIN
+# test_mode is taken where it selects the ring clock. The clock and the
+# scan enable come from the nearest register of the ring's clock and the
+# nearest scan flop.
+set clock_mux NULL
+set nets [list [[$block findBTerm ring_clk] getNet]]
+while {[llength $nets] > 0 && $clock_mux eq "NULL"} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[regexp {__mux2_} [$master getName]]} {
+            set clock_mux [$iterm getInst]
+        } elseif {[is_repeater $master]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+if {$clock_mux eq "NULL"} {
+    fail "ring_clk reaches no clock mux"
+}
+set test_net [net_of $clock_mux S]
+
+set ring_clocks {}
+set enables {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] || ![is_scan_flop [$inst getMaster]]} {
+        continue
+    }
+    if {[distance [center $inst] $register_point] > [dbu 400.0]} {
+        continue
+    }
+    lappend enables [$inst findITerm SCE]
+    set pin_name [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]
+    set clocks [lmap clock [get_property [get_pins $pin_name] clocks] {get_name $clock}]
+    if {"ring_clk" in $clocks} {
+        lappend ring_clocks [$inst findITerm CLK]
+    }
+}
+set clock_net [[nearest_pin $ring_clocks $register_point] getNet]
+set enable_net [[nearest_pin $enables $register_point] getNet]
+
+# The chain whose first flop is nearest takes the register at its head.
+set heads {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set first NULL
+    while {$first eq "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_master} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            fail "$scan_in_port\[$chain\] fans out to [llength $loads] pins"
+        }
+        set load [lindex $loads 0]
+        if {[[$load getMTerm] getName] eq "SCD"} {
+            set first $load
+        } elseif {[is_repeater [[$load getInst] getMaster]]} {
+            set net [[[$load getInst] findITerm X] getNet]
+        } else {
+            fail "$scan_in_port\[$chain\] reaches [[$load getInst] getName] before a scan flop"
+        }
+    }
+    lappend heads [list $chain $first [distance [center $first] $register_point]]
+}
+lassign [lindex [lsort -real -index 2 $heads] 0] head_chain head_pin
+set head_net [$head_pin getNet]
+puts "chain $head_chain: the register goes ahead of [[$head_pin getInst] getName]"
+
+# CONNECT
+global_route -start_incremental
+
+# The tie nets are dont_touch, so that repair leaves the spares alone. They
+# are freed while their pins are taken off and held again afterwards.
+set touched [list $segment_net $reset_net $test_net $clock_net $enable_net $head_net]
+set tie_nets {}
+foreach inst [list $register $gate $select] {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net ni $touched} {
+                lappend touched $net
+                lappend tie_nets $net
+            }
+            $net setDoNotTouch 0
+            $iterm disconnect
+        }
+    }
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
+set falling [odb::dbNet_create $block ring_out_falling]
+set reset [odb::dbNet_create $block ring_out_reset_n]
+set selected [odb::dbNet_create $block ring_out_selected]
+
+[$register findITerm D] connect $segment_net
+[$register findITerm CLK_N] connect $clock_net
+[$register findITerm RESET_B] connect $reset
+[$register findITerm SCD] connect $head_net
+[$register findITerm SCE] connect $enable_net
+[$register findITerm Q] connect $falling
+$head_pin disconnect
+$head_pin connect $falling
+
+[$gate findITerm A] connect $reset_net
+[$gate findITerm B] connect $test_net
+[$gate findITerm X] connect $reset
+
+[$select findITerm A0] connect $falling
+[$select findITerm A1] connect $segment_net
+[$select findITerm S] connect $test_net
+[$select findITerm X] connect $selected
+$port_input disconnect
+$port_input connect $selected
+
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "nets rerouted by the change: [expr {[llength $touched] + 3}]"
+global_route -end_incremental
+
+# ROUTE
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $layout_dir/route_drc.rpt -verbose 1
+
+# The router can taper a trunk wire near the touched nets, as in the base.
+for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
+    set tapered {}
+    foreach net [trunk_nets] {
+        if {[llength [lindex [trunk_coverage $net] 2]] > 0} {
+            lappend tapered $net
+        }
+    }
+    puts "trunk repair round $round: [llength $tapered] nets short of the rule\
+        [lmap net $tapered {$net getName}]"
+    if {[llength $tapered] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach net $tapered {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $layout_dir/route_drc.rpt -verbose 1 \
+        -first_nets [lmap net $tapered {$net getName}]
+}
+
+# CHECKS
+global_connect
+check_supplies
+check_macros
+if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+tee -variable drc_log [list detailed_route -check_only -output_drc $layout_dir/final_drc.rpt]
+if {![regexp {Number of violations = (\d+)} $drc_log -> violations]} {
+    fail "the router's check gave no count of violations"
+}
+if {$violations > 0} {
+    fail "$violations router violations, listed in $layout_dir/final_drc.rpt"
+}
+set antennas [check_antennas]
+if {$antennas > 0} {
+    fail "$antennas antenna violations"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fail "check_power_grid -net $net: $message"
+    }
+}
+set trunk_faults 0
+foreach net [trunk_nets] {
+    incr trunk_faults [llength [lindex [trunk_coverage $net] 2]]
+}
+
+# SAVE
+save_stage final
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $layout_dir/final.v
+
+# SCAN CHAINS
+# The base's chain report with the register at the head of its chain.
+set input [open $base_dir/scan_chains.rpt]
+set output [open $layout_dir/scan_chains.rpt w]
+set chain -1
+while {[gets $input line] >= 0} {
+    if {[regexp {^chain (\d+): (\S+) -> (\d+) flops -> (\S+)$} $line -> chain from count to]} {
+        if {$chain == $head_chain} {
+            puts $output "chain $chain: $from -> [expr {$count + 1}] flops -> $to"
+            lassign [lmap value $register_point {microns $value}] x y
+            puts $output [format "  %-64s %9.2f %9.2f" [$register getName] $x $y]
+        } else {
+            puts $output $line
+        }
+    } else {
+        puts $output $line
+    }
+}
+close $input
+close $output
+
+# REPORTS
+extract_both_corners final
+set report $layout_dir/final.rpt
+set channel [open $report w]
+write_timing_summary $channel
+puts $channel "router violations: $violations"
+puts $channel "antenna violations: $antennas"
+puts $channel "trunk pieces short of the rule: $trunk_faults"
+puts $channel "spares used: [$register getName] [$gate getName] [$select getName]"
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        dict incr counts macros
+    } elseif {$master eq $tap_master} {
+        dict incr counts taps
+    } elseif {$master in $fill_cells} {
+        dict incr counts fill
+    } else {
+        dict incr counts cells
+    }
+}
+puts $channel [format "standard cells %d, taps %d, fill %d, macros %d" \
+    [dict get $counts cells] [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
+close $channel
+foreach command {
+    {report_clock_latency -corner slow -digits 3}
+    {report_clock_latency -corner fast -digits 3}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_checks -to ring_out -path_delay min_max -format full_clock_expanded -digits 3}
+    report_design_area
+} {
+    tee -append -file $report $command
+}
+tee -file $layout_dir/final_paths.rpt {report_checks -path_delay min_max -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout}}
