@@ -349,11 +349,25 @@ eco-final: eco
 eco-check: eco
 	@$(call floorplan_check,$(ECO_LAYOUT_DIR)/final.def,eco_check); exit $$status
 
+# The hand-off views of the release come from the changed database, with
+# the ECO's constraints.
+.PHONY: eco-handoff
+eco-handoff: eco-final
+	$(ECO_MAKE) handoff
+
 eco-signoff: eco-final eco-check eco-synth
 	$(ECO_MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(ECO_LAYOUT_DIR)/final.v SIM_CHAIN_REPORT=$(ECO_LAYOUT_DIR)/scan_chains.rpt
 	$(MAKE) ring-out-timing ring-out-timing-base
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out $(ECO_SIGNOFF)
 	$(MAKE) ir-ends LAYOUT_DIR=$(ECO_LAYOUT_DIR) IR_DIR=$(ECO_DIR)/ir IR_POWER=$(ECO_SIGNOFF)/power/instances.tsv
+
+# RELEASE
+# The release bars on the base and on the ECO, after make signoff in the
+# same checkout. Both record their figures in runs/signoff.csv.
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --record -j $(SIGNOFF_CORES) --out build/signoff/release
+	signoff run $(ECO_CONFIG) --release --record -j $(SIGNOFF_CORES) --out build/signoff/release-eco
 
 # RING OUTPUT TIMING
 # The earliest and latest change of ring_out at both ends of the duty cycle
@@ -392,7 +406,7 @@ HANDOFF_VIEWS   := tcm_decoder.gds tcm_decoder.v tcm_decoder_pwr.v tcm_decoder.l
 .PHONY: handoff
 handoff: gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/run
-	grep -v '^set_driving_cell' constraints/func.sdc >$(HANDOFF_DIR)/run/func_views.sdc
+	grep -v '^set_driving_cell' $${FUNC_SDC:-constraints/func.sdc} >$(HANDOFF_DIR)/run/func_views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 		echo "views at $$corner"; \
 		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_EXE) -exit flow/handoff.tcl \

@@ -102,9 +102,8 @@ foreach inst [list $register $gate $select] {
 }
 
 # NETS TO JOIN
-# test_mode is taken where it selects the ring clock. The clock and the
-# scan enable come from the nearest register of the ring's clock and the
-# nearest scan flop.
+# test_mode is taken where it selects the ring clock, and the clock from the
+# nearest register of the ring's clock.
 set clock_mux NULL
 set nets [list [[$block findBTerm ring_clk] getNet]]
 while {[llength $nets] > 0 && $clock_mux eq "NULL"} {
@@ -127,7 +126,6 @@ if {$clock_mux eq "NULL"} {
 set test_net [net_of $clock_mux S]
 
 set ring_clocks {}
-set enables {}
 foreach inst [$block getInsts] {
     if {[is_spare $inst] || ![is_scan_flop [$inst getMaster]]} {
         continue
@@ -135,7 +133,6 @@ foreach inst [$block getInsts] {
     if {[distance [center $inst] $register_point] > [dbu 400.0]} {
         continue
     }
-    lappend enables [$inst findITerm SCE]
     set pin_name [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]
     set clocks [lmap clock [get_property [get_pins $pin_name] clocks] {get_name $clock}]
     if {"ring_clk" in $clocks} {
@@ -143,7 +140,51 @@ foreach inst [$block getInsts] {
     }
 }
 set clock_net [[nearest_pin $ring_clocks $register_point] getNet]
-set enable_net [[nearest_pin $enables $register_point] getNet]
+
+# In shift the register takes scan_en at the falling edge, half a cycle
+# after the tester changes it, and a leaf of the scan_en tree arrives
+# 0.48 ns too late for that at the slow corner. The register takes scan_en
+# instead from the net of that tree with the fewest buffers from the port
+# that has a pin within 100 um and the polarity of the port.
+set enable_net NULL
+set nets [list [list [[$block findBTerm $scan_enable_port] getNet] 0 0]]
+set depths [dict create]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth inverted
+    if {[dict exists $depths $net]} {
+        continue
+    }
+    if {!$inverted} {
+        dict set depths $net $depth
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [is_repeater $master]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] [expr {$depth + 1}] \
+                        [expr {$inverted ^ [string match *inv* [$master getName]]}]]
+                }
+            }
+        }
+    }
+}
+set best {}
+dict for {net depth} $depths {
+    set reach [distance [center [nearest_pin [$net getITerms] $register_point]] $register_point]
+    if {$reach > [dbu 100.0]} {
+        continue
+    }
+    if {$best eq "" || $depth < [lindex $best 0] || ($depth == [lindex $best 0] && $reach < [lindex $best 1])} {
+        set best [list $depth $reach]
+        set enable_net $net
+    }
+}
+if {$enable_net eq "NULL"} {
+    fail "no net of the scan_en tree within 100 um of [$register getName]"
+}
+puts [format "scan_en: %s, %d buffers from the port, %.1f um away" [$enable_net getName] {*}[lreplace $best 1 1 [microns [lindex $best 1]]]]
 
 # The chain whose first flop is nearest takes the register at its head.
 set heads {}

@@ -79,7 +79,7 @@ read_spef -name routed $prefix.spef
 foreach mode {func shift} {
     set_mode $mode
     define_scene ${mode}_$corner -mode $mode -liberty [list $cell_lib $sram_lib] -spef routed
-    read_checked_sdc constraints/$mode.sdc
+    read_checked_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
     write_sdc -mode $mode $handoff_dir/${design}_$mode.sdc
     if {[catch {exec grep -c -- -reference_pin $handoff_dir/${design}_$mode.sdc} count] || $count == 0} {
         fail "${design}_$mode.sdc has no port budget against a register"
