@@ -143,3 +143,76 @@ Second review
        every capture must read a clean count. A zero-delay simulation can't
        show the mixed word itself, so the wait rests on the design rule and on
        this sequence.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, spare cells in the base layers and ``ring_out``
+from the falling edge as a metal-only ECO, was reviewed in the same way
+before its design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1. Spares added in global placement stop the stitch on a plain
+       flop. Added after the stitch, the chain check fails with flops
+       outside the chains. Scan spares placed before the stitch are chained
+       with their clocks tied low, so scan shift fails. After the ECO the
+       falling-edge register of ``ring_out`` is in no chain, and the design
+       is no longer full scan.
+     - high
+     - Spare registers are scan flops (sdfrtp, sdfrtn) created after the
+       stitch. The stitch and the chain check leave out a ``spare_*`` cell
+       only while its outputs are open and its inputs tied. The ECO puts the
+       register at the head of a chain, where it adds one shift cycle and
+       loses no captured bit.
+     - the floorplan and scan check on the placed base and on the ECO
+       database (``make check``, ``make eco-check``), the scan shift
+       simulation on both routed netlists, and ``make
+       check-spares-damaged``, whose chain copy has a functional register
+       out of its chain
+   * - E2. A shift at rising edge k moves a 1 into bit 0. The released
+       bench reads ``ring_out`` at the falling edge k + 50 ns, where the new
+       register is just taking the 1, so it reads 0 and every ring check is
+       one bit late, on RTL and netlist.
+     - medium
+     - The ECO's bench samples ``ring_out`` just before each rising edge in
+       functional mode.
+     - the ECO configuration's bench on the patched RTL and its gate-level
+       run on the ECO netlist; the released bench fails on the patched RTL
+   * - E3. In ``shift`` the register is clocked by the falling edge of
+       ``clk`` at 25 ns, and ``ring_rst_n`` (input delay 20 ns) reaches its
+       reset through the bypassed synchronizer, which leaves
+       25 - 20 - 0.385 = 4.6 ns for the port buffer, the bypass mux and the
+       ring's reset tree.
+     - medium
+     - The register's reset is the synchronized ring reset ORed with
+       ``test_mode``, so test mode holds it out of reset and the path is cut
+       by case analysis.
+     - the ECO sign-off's slack check in ``shift``, and the ECO bench with a
+       ring reset in operation
+   * - E4. With ``ring_clk`` high for 60 ns the register launches at about
+       62 ns and ``ring_out`` leaves at about 63.4 ns at the slow corner,
+       1.8 ns later than its 40 ns output budget allows, while a sign-off at
+       the default 50% waveform passes. With 42 ns high, the earliest change
+       at the fast corner is about 43 ns.
+     - medium
+     - The interface specification bounds the duty cycle of ``ring_clk`` to
+       45 to 55%. The ``func`` constraints time setup with the latest falling
+       edge (55 ns), and the earliest change (at least 40 ns) is judged with
+       the earliest one (45 ns).
+     - the ECO sign-off's port budgets, and ``make ring-out-timing`` at
+       ff_n40C_1v95 and ss_100C_1v60
+   * - E5. After the change the previous segment launches on its falling
+       edge too, so its data reaches ``ring_in`` up to 60 ns after the rising
+       edge, later than the 40 ns input budget assumes.
+     - medium
+     - The ECO's ``func`` constraints give ``ring_in`` a maximum input delay
+       of 60 ns, tighter than the 40% budget.
+     - the ECO sign-off's slack check in ``func``
+

@@ -102,7 +102,8 @@ Ports
      - 1
      - south
      -
-     - ring clock, 10 MHz, asynchronous to ``clk``
+     - ring clock, 10 MHz, high for 45 to 55 ns of each period,
+       asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -138,7 +139,7 @@ Ports
      - 1
      - south
      - ``ring_clk``
-     - serial data to the next segment
+     - serial data to the next segment, from the falling edge
    * - ``test_mode``
      - in
      - 1
@@ -183,10 +184,17 @@ Port timing
      - ``func``
      - 5.8 ns against ``clk``
      - 5.1 ns against ``clk``
-   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``,
-       ``ring_out``
+   * - ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``func``
      - 40 ns against ``ring_clk``
+     -
+   * - ``ring_in``
+     - ``func``
+     - 60 ns against ``ring_clk``
+     -
+   * - ``ring_out``
+     - ``func``
+     -
      - 40 ns against ``ring_clk``
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``shift``
@@ -195,6 +203,15 @@ Port timing
 
 Delays count from the mean clock arrival at the block's registers. Inputs are
 driven by a sky130_fd_sc_hd__buf_4 and outputs see 10 fF.
+
+In operation ``ring_out`` changes on the falling edge of ``ring_clk``, half a
+period after the rising edge at which the segment moves, and the next
+segment samples it at its next rising edge. Its 40 ns output budget is timed
+from the latest falling edge, 55 ns after the rising one, which leaves 5 ns
+inside the block. The previous segment sends ``ring_in`` from its own
+falling edge, so ``ring_in`` may arrive up to 60 ns after the rising edge.
+At the pins ``ring_out`` changes no earlier than 40 ns after a rising edge of
+``ring_clk`` at the fast corner with the earliest falling edge, 45 ns.
 
 Input transfers
 ---------------
@@ -281,8 +298,12 @@ values from before the edge.
    * - ``ring_update``
      - the enable register takes bits 23:0 of the segment
 
-``ring_out`` is bit 0 of the segment, so bit 0 leaves first. Ports enable and
-disable at their next symbol start once the core has the new vector.
+``ring_out`` is bit 0 of the segment, so bit 0 leaves first. In operation a
+register takes bit 0 at each falling edge of ``ring_clk`` and drives the
+port, so that sampled just before each rising edge ``ring_out`` carries bit 0
+as the segment held it since the last rising edge. In test mode ``ring_out``
+is bit 0 itself. Ports enable and disable at their next symbol start once
+the core has the new vector.
 
 Register map
 ~~~~~~~~~~~~

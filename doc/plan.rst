@@ -670,6 +670,148 @@ Hold
   from 307,994 to 303,974 um2 and the workload power from 102.7 to
   102.2 mW, for a worst setup slack of +0.39 ns at the slow corner in
   place of +1.84 ns.
+- The repair takes that recovery back where it saves too little area for
+  the slack it costs, and the slew repair on extracted wires then sizes up
+  the cells it left small. In the base of release 1.2 both happened, and
+  the logic came to 305,308 um2 (run trial-10). The recovery therefore
+  runs once more after the slew repair on routed wires, which took the
+  logic to 300,841 um2.
+
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into the base layers, so that a later fix can
+be made in metal alone. The fixes that a block like this needs after
+tape-out set the mix of a cluster:
+
+- a term added to or taken from a control condition: two inverters and
+  one each of nand2, nor2, and2 and or2;
+- a changed comparison or parity bit: one xor2;
+- a choice between two sources, such as a bypass in test mode: one mux2;
+- a new or longer net: one buf_2;
+- a retimed signal or a new state bit, on either clock edge and with a
+  reset like every control register: one sdfrtp_1 and one sdfrtn_1. Both
+  are scan flops, so that a used one joins a chain and the design stays
+  full scan;
+- one conb_1, whose low output ties 20 spare inputs (the flow's fanout
+  limit) and whose high output ties seven.
+
+Every input and clock pin is tied, so no spare is a clock sink, the
+registers are held in reset, and the outputs are open. The spares are
+named ``spare_<cluster>_<function>``. They are created after the scan
+stitch, in the placement stage, and go into free sites of the legalized
+design as fixed cells with a free site on each side. Legalizing the logic
+around them instead moved the clock sinks enough for the builder's tree to
+come out 0.5 ns slower at the clock tree stage (run trial-10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - places
+     - reason
+   * - 33
+     - grid of 11 x 3 over the band, 327.4 x 304.8 um
+     - the farthest point of a grid cell is 224 um from its centre, inside
+       the 250 um reach of every register to a spare register
+   * - 6
+     - the centroid of the cells in the six densest grid cells (the forward
+       datapath and the traceback, x = 1700 to 2250 um)
+     - most later fixes fall where most of the logic is
+   * - 4
+     - 30 um inside the core in front of the middle pin of ``in_*``,
+       ``out_*``, the ring pins and the test pins
+     - a retimed or gated port, within 100 um of its pins
+
+The 43 clusters hold 516 cells, 1.81% of the 28,568 standard cells of the
+placed design and within the 1 to 2% that a block of this size carries.
+The cells of one cluster are 48.76 um wide in all, or 132.6 um2, so the
+spares take 5,703 um2. The cell-area goal of release 1.1, 305,000 um2,
+becomes 310,703 um2 with them.
+
+The chain check and the scan stitch leave a spare out only while it is
+idle, with all its inputs on tie cells and its outputs open, and count such
+spares apart. The floorplan check (``make check``) measures the share, the
+worst reach of a register to a spare register and the distance of each pin
+group to its cluster, and ``make check-spares-damaged`` shows each of these
+failing on a damaged copy.
+
+The ring output change
+----------------------
+
+Release 1.2 also makes one functional change as a metal-only ECO on the
+routed base. In functional mode ``ring_out`` leaves on the falling edge of
+``ring_clk``, so that the next segment of the daisy chain has about half a
+ring period of hold margin whatever the skew of ``ring_clk`` between the
+blocks. Sampled just before each rising edge, the port carries the bits of
+release 1.1.
+
+- Bit 0 of the segment goes through a falling-edge register with reset, a
+  spare sdfrtn, to the port.
+- Its reset is the ring's synchronized reset ORed with ``test_mode`` (a
+  spare or2). ``ring_out`` is then low through a ring reset, and in test
+  mode the register is held out of reset. That cuts the recovery path from
+  ``ring_rst_n``, which test mode feeds straight through the bypassed
+  synchronizer, to a falling edge of ``clk`` 25 ns into a shift cycle.
+- A spare mux2 on ``test_mode`` bypasses the register in test mode. In
+  ``shift`` the ring runs on ``clk`` at 50 ns, and a falling-edge launch
+  would leave 5 ns inside the block against the 20 ns output budget.
+- The register heads scan chain 2, between ``scan_in[2]`` and the chain's
+  first rising-edge flop. There it adds one shift cycle and loses no
+  captured bit, where inside a chain of rising-edge flops it would be
+  overwritten before it is shifted out.
+
+The falling edge now times a port, so the interface specification bounds
+the duty cycle of ``ring_clk`` to 45 to 55%. The ECO's ``func``
+constraints give ``ring_clk`` its latest falling edge (high for 55 ns),
+keep the 40 ns output budget of ``ring_out``, which leaves at least 5 ns
+after that edge, and give ``ring_in`` a maximum input delay of 60 ns,
+because the previous segment launches on its falling edge too. The
+strobes keep 40 ns.
+
+The register takes ``scan_in[2]`` on the falling edge of ``ring_clk``. In
+``func`` that input is only read with ``scan_en`` high, so its path is
+bounded by the shortest half period of ``ring_clk`` (45 ns) instead of one
+core cycle. Bounded by 12.82 ns with the 5.8 ns input budget and the clock
+latency of the core, the 1.3 mm from the scan pins missed by 0.81 ns (run
+trial-11).
+
+The frozen design's RTL and scripts stay as they are, so that make still
+builds the base. The RTL, bench and constraint changes are patches in
+``eco/``, which make applies to a copy. The copy's RTL is synthesized as
+the reference of the ECO's equivalence and RTL checks, and the ECO script
+(``flow/eco_ring_out.tcl``) works on the base's routed database:
+
+1. It finds bit 0 of the segment behind the port buffer of ``ring_out``,
+   the idle sdfrtn nearest to that register, and the or2 and mux2 nearest
+   to the sdfrtn. The data and clock nets are then short, and the port
+   path has half a ring period.
+2. It takes ``test_mode`` where it selects the ring clock, the clock from
+   the nearest register on ``ring_clk``, and ``scan_en`` from the nearest
+   scan flop.
+3. It frees the spares' tie pins, connects them, puts the register at the
+   head of the chain whose first flop is nearest, and routes the touched
+   nets again incrementally.
+4. It checks the router's rules, antennas, the trunk rule and the grid,
+   and writes the database, netlist and chain report. Extraction, GDS and
+   the reports then run as for the base.
+
+Its sign-off configuration, ``signoff/tcm_decoder_eco.toml``, has the
+locked limits of the base, a ``[frozen]`` table that keeps the ports, pin
+shapes and order, the outline and the base layers of the base's routed
+database, and goals of no cell added and no cell moved. The project's own
+timing script (``make ring-out-timing``) measures, one corner a session:
+
+- the earliest change of ``ring_out`` after a rising edge of ``ring_clk``
+  at the pins, at ff_n40C_1v95 with the earliest falling edge (45 ns):
+  at least 40 ns;
+- the latest change at ss_100C_1v60 with the latest falling edge (55 ns):
+  within the 40 ns output budget, counted like every port budget from the
+  mean clock arrival at the registers;
+- setup and recovery into the falling-edge register with the earliest
+  falling edge, since the constraints time them over 55 ns.
+
+``make ring-out-timing-base`` shows the script failing on the base.
 
 Sign-off
 --------
