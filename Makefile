@@ -166,6 +166,14 @@ clock-picture: finish
 		-in "flow/settings.tcl flow/clock_picture.tcl $(LAYOUT_DIR)/final.def" -out $(LAYOUT_DIR)/clock.png \
 		-- env QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit flow/clock_picture.tcl
 
+# The spare cells highlighted, with the name of each cluster. The GUI
+# draws the labels, on an offscreen display.
+.PHONY: spare-picture
+spare-picture: finish
+	@tclsh flow/stage.tcl -name spare_picture -dir $(LAYOUT_DIR) \
+		-in "flow/settings.tcl flow/spare_picture.tcl $(LAYOUT_DIR)/final.def" -out $(LAYOUT_DIR)/spares.png \
+		-- env QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -exit flow/spare_picture.tcl
+
 # TRUNK CHECK
 # $(call trunk_check,DEF,LOG) leaves the exit status of the check in the
 # shell variable status.
@@ -255,7 +263,7 @@ clock-summary-damaged: clock-report
 		fi; \
 	done; rm -rf $(LAYOUT_DIR)/clock/damaged; echo "the summary failed on each of three damaged reports"
 
-final: gds final-picture clock-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
+final: gds final-picture clock-picture spare-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
 
 # SIGN-OFF
 # The base to GDS, the project's own checks on its routed netlist and the
