@@ -68,7 +68,22 @@ proc nearest_pin {iterms point} {
 
 # THE BASE'S RING OUTPUT
 # ring_out is driven by its port buffer, whose input carries bit 0 of the
-# segment, through repair buffers or not.
+# segment, through a chain of repair buffers or not. The mux goes in at the
+# head of that chain, next to the segment's register, so that the chain
+# carries the selected bit down to the port and the new register's data
+# net stays short. Every net of the chain after its first buffer must feed
+# only the next one, or other loads would see the new register's bit.
+proc signal_loads {net} {
+    global diode_master
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_master} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 set port [$block findBTerm ring_out]
 set port_net [$port getNet]
 set port_driver [$port_net getFirstOutput]
@@ -76,17 +91,26 @@ if {$port_driver eq "NULL" || ![is_repeater [[$port_driver getInst] getMaster]]}
     fail "ring_out is not driven by a port buffer"
 }
 set port_buffer [$port_driver getInst]
-set port_input [$port_buffer findITerm A]
-set segment_net [$port_input getNet]
-set segment_flop [[$segment_net getFirstOutput] getInst]
+set chain_head $port_buffer
+set segment_flop [[[[$chain_head findITerm A] getNet] getFirstOutput] getInst]
+set chain_length 1
 while {[is_repeater [$segment_flop getMaster]]} {
-    set segment_flop [[[[$segment_flop findITerm A] getNet] getFirstOutput] getInst]
+    set fanout [llength [signal_loads [[$chain_head findITerm A] getNet]]]
+    if {$fanout != 1} {
+        fail "the buffer chain of ring_out branches at [$chain_head getName] ($fanout loads)"
+    }
+    set chain_head $segment_flop
+    incr chain_length
+    set segment_flop [[[[$chain_head findITerm A] getNet] getFirstOutput] getInst]
 }
 if {![is_scan_flop [$segment_flop getMaster]] || ![string match *segment* [$segment_flop getName]]} {
     fail "the port buffer of ring_out is fed by [$segment_flop getName], not a segment register"
 }
+set chain_input [$chain_head findITerm A]
+set segment_net [$chain_input getNet]
 set reset_net [net_of $segment_flop RESET_B]
-puts "ring_out: [$port_buffer getName] fed by [$segment_flop getName], reset [$reset_net getName]"
+puts "ring_out: [$port_buffer getName] fed by [$segment_flop getName] through $chain_length buffers\
+    from [$chain_head getName], reset [$reset_net getName]"
 
 # SPARES
 # The register goes next to the segment's bit 0, which keeps its data and
@@ -261,8 +285,8 @@ $head_pin connect $falling
 [$select findITerm A1] connect $segment_net
 [$select findITerm S] connect $test_net
 [$select findITerm X] connect $selected
-$port_input disconnect
-$port_input connect $selected
+$chain_input disconnect
+$chain_input connect $selected
 
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
