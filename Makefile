@@ -371,11 +371,13 @@ eco-signoff: eco-final eco-check eco-synth
 
 # RELEASE
 # The release bars on the base and on the ECO, after make signoff in the
-# same checkout. Both record their figures in runs/signoff.csv.
+# same checkout. Both compare their figures with those that the sign-off
+# runs of make signoff recorded in runs/signoff.csv: the command refuses to
+# record in a release run.
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --record -j $(SIGNOFF_CORES) --out build/signoff/release
-	signoff run $(ECO_CONFIG) --release --record -j $(SIGNOFF_CORES) --out build/signoff/release-eco
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release-eco
 
 # RING OUTPUT TIMING
 # The earliest and latest change of ring_out at both ends of the duty cycle
