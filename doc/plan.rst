@@ -782,13 +782,20 @@ builds the base. The RTL, bench and constraint changes are patches in
 the reference of the ECO's equivalence and RTL checks, and the ECO script
 (``flow/eco_ring_out.tcl``) works on the base's routed database:
 
-1. It finds bit 0 of the segment behind the port buffer of ``ring_out``,
-   the idle sdfrtn nearest to that register, and the or2 and mux2 nearest
-   to the sdfrtn. The data and clock nets are then short, and the port
-   path has half a ring period.
+1. It finds bit 0 of the segment behind the port buffer of ``ring_out``
+   and the chain of repair buffers between them, the idle sdfrtn nearest
+   to that register, and the or2 and mux2 nearest to the sdfrtn. The
+   register and the mux take the segment register's own output, and the
+   mux drives the head of the buffer chain, so that the chain carries the
+   selected bit down to the port. The data and clock nets are then short,
+   and the port path has half a ring period. Every net of the chain after
+   its first buffer must have the next buffer as its only load, or the
+   script stops.
 2. It takes ``test_mode`` where it selects the ring clock, the clock from
-   the nearest register on ``ring_clk``, and ``scan_en`` from the nearest
-   scan flop.
+   the nearest register on ``ring_clk``, and ``scan_en`` from the net of
+   the ``scan_en`` tree with the fewest buffers from the port that has a
+   pin within 100 um, because in ``shift`` the register takes ``scan_en``
+   half a cycle after the tester changes it.
 3. It frees the spares' tie pins, connects them, puts the register at the
    head of the chain whose first flop is nearest, and routes the touched
    nets again incrementally.

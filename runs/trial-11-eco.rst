@@ -103,3 +103,49 @@ logic (``ring_out_reset_n`` stuck at 0) was caught. Two hand-made changes
 of the new logic can't be told apart at the pins: the register reset from
 the raw ``ring_rst_n``, and the reset without ``test_mode``, which only
 matters to the timing of shift.
+
+Where the mux goes
+------------------
+
+The ECO as first written took the register's data and the mux's bypass
+input from the port buffer's input net, and the mux drove the port buffer.
+In the first release build of trial-12 (commit debd840) that net ran from
+the last inverter of the base's buffer chain (``rebuffer1374``, an inv_1 at
+2065.4, 454.2 um) up to the register in cluster d3, some 340 um, and in
+the flow's own timing of the slow corner (``make final-timing``) its
+transition came to 2 ps under the limit:
+
+.. code-block:: text
+
+   func slow: setup 0.252 hold 0.454 slew_slack 0.002 arrival_clk 3.223 arrival_ring_clk 1.998
+   Pin                                     Limit     Slew    Slack
+   spare_d3_sdfrtn/D                       0.750    0.748    0.002 (MET)
+
+against 0.032 ns in the base. The sign-off's electrical check of that
+build passed; its report lists only the pins over a limit of their own,
+and the worst data transition it gives for the base is 0.568 ns at an SRAM
+address pin, so its own figure for this pin was not read. That build was
+stopped in the ECO's sign-off, during DRC.
+The ECO now takes the segment register's own output for the register and
+the mux, and the mux drives the head of the buffer chain (``load_slew5438``,
+six buffers and inverters down to the port buffer), so that the chain
+carries the selected bit to the port. The script stops if a net of the
+chain after its first buffer has another load. Built in the working
+checkout on the same base with 3 threads (commit 65a1450):
+
+.. code-block:: text
+
+   ring_out: max_length6159 fed by u_ring.segment\[0\]$_DFFE_PN0P_ through 6 buffers from load_slew5438, reset net4376
+   func slow: setup 0.251 hold 0.454 slew_slack 0.032 arrival_clk 3.224 arrival_ring_clk 1.999
+   PASS earliest ring_out change at ff_n40C_1v95, ring_clk high 45 ns: 46.710 ns after the rising edge, at least 40 ns
+   PASS latest ring_out change at ss_100C_1v60, ring_clk high 55 ns: 61.239 ns after the rising edge at the pin, slack 0.399 ns to the 40 ns budget from the mean arrival 1.999 ns
+
+The worst transition is the base's again. The latest change of
+``ring_out`` is 0.64 ns later than before, since the register's bit now
+passes the chain's four inv_1 in a row, which the base's timing repair
+made (``rebuffer1373``, ``rebuffer4810``, ``rebuffer4811``,
+``rebuffer1374``), where the mux2_2 drove the long wire to the port buffer
+before; it stays inside the budget. The sign-off's
+structure, frozen, electrical and slack checks on this build passed, with
+11 nets rerouted, no cell added or moved, setup +0.323 ns and hold
++0.092 ns.
