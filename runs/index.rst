@@ -140,6 +140,46 @@ area is standard-cell area without the SRAMs.
      - 0
      - 29,802
      - 303,974
+   * - trial-10, spare placements
+     - d6768fc and scratch states before it
+     - routed; sign-off at d6768fc, SIGNOFF PASS
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,540
+   * - trial-11, ECO builds
+     - 22836ef, 13aaeea and scratch states
+     - ECO routed; ECO sign-off with one setup miss, then its slack check passed
+     - +0.323
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - not read
+   * - trial-12, base
+     - 65a1450
+     - GDS, full sign-off and release run, SIGNOFF PASS
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,544
+   * - trial-12, ECO
+     - 65a1450
+     - ECO on the routed base, full sign-off and release run, SIGNOFF PASS
+     - +0.323
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,544
 
 Records
 -------
@@ -157,5 +197,14 @@ Records
 - ``trial-09-release.rst``: the sign-off and the release run of release
   1.1, with the sign-off of trial-08 before power recovery.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-09.
-Those of trial-05 and trial-06 are in its history at commit f5925e1.
+- ``trial-10-spares.rst``: where the spare cells of release 1.2 go in, and
+  the power recovery that keeps the cell area to its goal.
+- ``trial-11-eco.rst``: the builds of the ``ring_out`` ECO on the routed
+  base.
+- ``trial-12-release.rst``: the sign-off and the release runs of release
+  1.2, base and ECO.
+
+``signoff.csv`` holds the figures that the sign-off recorded in trial-12,
+for ``tcm_decoder`` (the base) and ``tcm_decoder-eco``. Those of trial-09
+are in its history at commit 2f96346, and those of trial-05 and trial-06 at
+commit f5925e1.
