@@ -8,66 +8,95 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed design with the clock nets alone, run trial-09](runs/trial-09-clock.png)
+![Routed layout of release 1.2 with the spare clusters highlighted and named, run trial-12](runs/trial-12-spares.png)
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the block, which chip integration takes over, at
-commit 2f96346. In run trial-09, `make signoff` in a clean checkout of that
-commit gave **SIGNOFF PASS** with the project's own checks passing in the
-same run, and the release run `signoff run signoff/tcm_decoder.toml
---release` then passed in the same checkout. The RTL, the outline, the pins,
-the macro placement, the power grid and the SRAM views are those of release
-1.0, which stays at commit e0ea419 (run trial-06) and builds from it.
+This is release 1.2 of the block, which chip integration takes over. It has
+two parts, both at commit 65a1450. The base is release 1.1 with 43 clusters
+of spare cells in its base layers. The ECO is a metal-only change on the
+base's routed database that launches `ring_out` from the falling edge of
+`ring_clk`, with its RTL, bench and constraint changes as patches in
+`eco/`. In run trial-12, `make signoff` in a clean checkout of 65a1450 gave
+**SIGNOFF PASS** on both `signoff/tcm_decoder.toml` (the base) and
+`signoff/tcm_decoder_eco.toml` (the ECO, with its `[frozen]` table), with
+the project's own checks passing on both, and recorded both in
+`runs/signoff.csv`; the release runs `signoff run ... --release` then
+passed on both in the same checkout. Commit 3baa75a only takes `--record`
+out of `make release`, which the command refuses with `--release`. The
+hand-off views come from the ECO's database (`make eco-handoff`). Release
+1.1 stays at commit 2f96346 (run trial-09) and release 1.0 at commit
+e0ea419 (run trial-06), and each builds from its commit.
 
-Changed from release 1.0:
+Changed from release 1.1:
 
-- The SRAM clock pins have a clock tree of their own, early, and the
-  builder's tree reaches the registers alone, so that it no longer pads
-  every branch to the SRAMs at the row ends. Both clock roots stand at their
-  pins, and the builder's heaviest nets get a second driver.
-- Hold repair pads with delay cells alone, at a margin of 0.08 ns set from
-  the measured drift between the repair and the extracted design, and the
-  scan chains follow the clock groups of the tree.
-- Cells off the late paths are sized down for area and power on global
-  routes.
-- `make clock-report` measures the clock and hold figures below in the same
-  run as the sign-off, `make ir-ends` the static drop with the straps fed
-  from their ends, and `make clock-picture`, added after the release
-  commit, draws the clock nets.
+- Spare cells: 43 clusters of 12 cells (516 cells, 1.81% of the placed
+  cells), an 11 x 3 grid over the band, six over the densest logic and one
+  in front of each pin group. They go into free sites after legalization,
+  with every input tied and their outputs open. The floorplan and scan
+  check measures them, and the scan stitch and chain check leave idle spares
+  out.
+- A second power recovery on routed wires keeps the cell area to its goal,
+  now 310,703 um2 with the spares.
+- `ring_out` changes on the falling edge of `ring_clk` in functional mode,
+  through a spare sdfrtn whose reset is the ring reset ORed with
+  `test_mode` (a spare or2), bypassed in test mode by a spare mux2. The
+  register heads scan chain 2. `ring_clk` must be high for 45 to 55 ns of
+  its period, and `ring_in` has a maximum input delay of 60 ns.
 
-| figure | release 1.0 (trial-06) | release 1.1 (trial-09) | target |
-|---|---|---|---|
-| clk mean arrival at ss | 4.265 ns | 3.226 ns | at most 3.2 ns, missed |
-| register skew at ss | 0.228 ns | 0.372 ns | at most 0.15 ns, missed |
-| port-register skew at ss | 0.129 ns | 0.213 ns | at most 0.10 ns, missed |
-| hold cells | 2,554 | 472 | at most 1,000 |
-| cell area | 316,338 um2 | 303,974 um2 | at most 305,000 um2 |
-| power, sustained workload | 103.2 mW | 102.2 mW | at most 101.5 mW, missed |
-| clock power | 7.89 mW | 7.29 mW | lower |
-| worst setup at ss | +1.376 ns | +0.389 ns, after power recovery | reported |
-| worst hold at ff | +0.048 ns | +0.090 ns | met |
-| static IR drop fed from the strap ends | 0.42%, hand estimate | 0.29% (5.18 mV per rail) | 3% per rail |
+| figure | release 1.1 (trial-09) | base 1.2 (trial-12) | ECO 1.2 (trial-12) | target |
+|---|---|---|---|---|
+| clk mean arrival at ss | 3.226 ns | 3.222 ns | 3.224 ns | at most 3.2 ns, missed |
+| register skew at ss | 0.372 ns | 0.282 ns | 0.282 ns | at most 0.15 ns, missed |
+| port-register skew at ss | 0.213 ns | 0.181 ns | 0.180 ns | at most 0.10 ns, missed |
+| hold cells | 472 | 468 | 468 | at most 1,000 |
+| cell area, spares included | 303,974 um2 | 306,544 um2 | 306,544 um2 | at most 310,703 um2 |
+| power, sustained workload | 102.2 mW | 102.11 mW | 102.11 mW | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.389 ns | +0.324 ns | +0.323 ns | reported |
+| worst hold at ff, sign-off | +0.090 ns | +0.092 ns | +0.092 ns | met |
+| static IR drop fed from the strap ends | 0.29% (5.18 mV per rail) | 0.314% (5.162 and 5.655 mV) | 0.314% (5.163 and 5.655 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100% | 100% | 100% |
+| spares, share of placed cells | none | 1.81% at placement | 1.69% of the routed cells | 1 to 2% |
+| worst register to a spare register | none | 217.1 um | 217.1 um | at most 250 um |
+| cells added and moved by the ECO | | | 0 and 0, 11 nets rerouted | none |
+| earliest `ring_out` change at ff, high 45 ns | not measured | 1.363 ns | 46.710 ns | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | not measured | 4.782 ns, rising-edge launch | 61.239 ns from the pin, 0.399 ns inside the budget | within 40 ns output budget |
 
-The missed targets stand in `signoff/pending` with their best figures and
-causes, and the run records of trial-07 (the clock tree trials) and trial-09
-give the detail. The integration notes (`doc/integration.rst`) give the
-outline, pins, supply, clocks, resets, test and every hand-off view, and
-`make handoff` writes the views from the routed database.
+The missed targets of release 1.1 stand in `signoff/pending` with their
+best figures and causes. The run records of trial-10 (the spares), trial-11
+(the ECO) and trial-12 (the release) give the detail, and the integration
+notes (`doc/integration.rst`) give the outline, pins, supply, clocks, the
+timing of the ring ports, resets, test, the spare clusters and every
+hand-off view.
 
-Closed: every sign-off check, both modes at all three corners, the RTL check
-register by register with no exception, DRC and LVS with the SRAMs as black
-boxes, the die-area and cell-area goals.
+Closed: every sign-off check of both configurations, both modes at all
+three corners, the RTL check and equivalence of the ECO against the patched
+RTL, the frozen ports, pins, pin order, outline and base layers of the ECO,
+DRC and LVS with the SRAMs as black boxes, the die-area and cell-area goals.
 
 Open, each written up in the run records and the integration notes:
 
-- The mean clock arrival (26 ps over), the register skew and the
+- The mean clock arrival (22 ps over), the register skew and the
   port-register skew miss the targets of release 1.1, and the power misses
-  its target by 0.67 mW. A star tree from a hub, which reached 2.7 ns,
-  is in `flow/cts_star.tcl` and does not yet route within the trunk rule.
-- Mutants 2, 15 and 92 survive (93.3% caught overall, 95% in control logic).
-  None changes an output; `make mutant-proofs` proves each at its unit, and
-  two steps for 15 and 92 are argued, not proved, at the whole design.
+  its target. A star tree from a hub, which reached 2.7 ns, is in
+  `flow/cts_star.tcl` and does not yet route within the trunk rule.
+- The sign-off's structure check reports no spare cell, and an `[[allow]]`
+  entry for them fails as a name that matches no finding, so the spares are
+  not listed there.
+- In shift the falling-edge register takes `scan_en` half a cycle after the
+  tester changes it; the worst shift setup slack of the ECO, +0.375 ns at
+  ss in the flow's timing, is on that path.
+- The latest `ring_out` change after the ECO has 0.399 ns of slack to its
+  40 ns budget at ss: the register's bit passes four small inverters of
+  the base's port buffer chain (run record of trial-11).
+- `make release` does not record: the command refuses `--record` with
+  `--release`, so the record comes from the two sign-off runs of `make
+  signoff`, which the release runs compare with.
+- The ECO script repeats the base's routing checks and trunk repair loop
+  (`flow/finish.tcl`, `flow/route_detail.tcl`) instead of sharing them.
+- Mutants 2, 15 and 92 survive. None changes an output; `make
+  mutant-proofs` proves each at its unit, and two steps for 15 and 92 are
+  argued, not proved, at the whole design.
 - The SRAMs are black boxes in DRC and LVS, and their timing, power and the
   IR drop rest on their typical-only view, so those figures are estimates.
 - The density rules of the DRC deck were not run.
@@ -77,21 +106,24 @@ Open, each written up in the run records and the integration notes:
 
 ## Targets and results
 
+Figures of the base of release 1.2 in run trial-12; where the ECO differs,
+its figure follows.
+
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +0.389 ns | trial-09 |
-| hold, every mode and corner | met | worst hold slack +0.090 ns (ff_n40C_1v95) | trial-09 |
-| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-09, bench `+test=workload` |
-| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-09 |
-| clock pin slew at typical | 150 ps | 138.6 ps | trial-09 |
-| static IR drop | 3% per rail | 0.17% (3.1 mV), an estimate on the SRAM's typical-only view | trial-09 |
-| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 43,861 um, 949 pin stubs of 424 um set aside | trial-09 |
-| utilization at the floorplan | 48% | 47.89% of the frozen core | trial-09 |
-| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-09 |
-| placed cells | about 35,000 | 29,802 standard cells with 47,276 taps (23,172 synthesized) | trial-09 |
-| RTL check, register by register | every register | 5,157 of 5,157 next states proved | trial-09 |
-| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-09 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | trial-09 |
+| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +0.324 ns (ECO +0.323 ns) | trial-12 |
+| hold, every mode and corner | met | worst hold slack +0.092 ns (ff_n40C_1v95; ECO +0.092 ns) | trial-12 |
+| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-12, bench `+test=workload` |
+| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-12 |
+| clock pin slew at typical | 150 ps | 139.8 ps (ECO 140.9 ps, at its new register) | trial-12 |
+| static IR drop | 3% per rail | 0.15% on VDD (2.63 mV), 0.18% on VSS (3.27 mV), an estimate on the SRAM's typical-only view | trial-12 |
+| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 44,684 um, 985 pin stubs of 469 um set aside | trial-12 |
+| utilization at the floorplan | 48% | 47.89% of the frozen core | trial-12 |
+| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-12 |
+| placed cells | about 35,000 | 28,568 standard cells at placement and 30,618 routed, spares included, with 47,276 taps (23,172 synthesized) | trial-12 |
+| RTL check, register by register | every register | 5,157 of 5,157 next states proved | trial-12 |
+| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-12 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | trial-12 |
 
 Run records, with the reports' lines and what was not checked, are in
 `runs/`. The sign-off's recorded figures are in `runs/signoff.csv`.
@@ -102,37 +134,51 @@ The test command, which CI runs:
 
     make test
 
-It synthesizes, runs the layout flow through placement with the floorplan
-and scan check, proves the placed netlist equal to the RTL, checks the
+It synthesizes, runs the layout flow through placement with the floorplan,
+spare and scan check, proves the placed netlist equal to the RTL, checks the
 constraint margins, simulates scan shift through every chain and the reset
 state in four-state logic, proves the three surviving mutants equal at their
-units, and runs the sign-off's function checks (lock, design, bench,
-coverage, mutants) and its early checks on the placed design. Each check that
-the project writes is also run once on a damaged input, which must fail.
+units, runs the sign-off's function checks (lock, design, bench, coverage,
+mutants) and its early checks on the placed design, and the lock, design and
+bench checks of the ECO on its patched copy. Each check that the project
+writes is also run once on a damaged input, which must fail. It took 16
+minutes in a clean clone.
 
     make signoff
 
-rebuilds the design from the RTL to GDS (`build/layout/final.gds`, with
+rebuilds the base from the RTL to GDS (`build/layout/final.gds`, with
 `final.def` and the netlist `final.v`), times each mode and corner as the
 sign-off does (`make final-timing`), measures the clock and hold figures
 (`make clock-report`), runs the project's own checks on the routed design,
-then the whole sign-off, and last the static drop with the straps fed from
-their ends (`make ir-ends`), about 30 minutes on 12 cores.
+then the whole sign-off and the static drop with the straps fed from their
+ends (`make ir-ends`). It then applies the ECO (`make eco`, on a copy of the
+sources with the patches of `eco/` in `build/eco/src`), runs the same checks
+and `make ring-out-timing` on the changed database, and the sign-off of
+`signoff/tcm_decoder_eco.toml`. It took just under two hours on 12 cores in
+run trial-12, of which the two sign-off runs took 47 and 53 minutes.
 
-    make handoff
+    make release
 
-writes the hand-off views to `build/handoff/` from the routed database: GDS,
-netlists with and without supply pins, the constraints of both modes, the
-abstract LEF with its pin and supply tables, a Liberty model, SPEF and clock
-report for each of the three corners, the scan chain lengths and the ring
-register map. It reads the LEF back and fails on a pin or supply strap that
-is not where the interface specification puts it.
+runs the release bars on both configurations after `make signoff`, whose
+two sign-off runs record their figures in `runs/signoff.csv`; each release
+run compares its figures with that record.
+
+    make eco-handoff
+
+writes the hand-off views to `build/handoff/` from the routed database of
+the ECO (`make handoff` writes those of the base): GDS, netlists with and
+without supply pins, the constraints of both modes, the abstract LEF with
+its pin and supply tables, a Liberty model, SPEF and clock report for each
+of the three corners, the scan chain lengths and the ring register map. It
+reads the LEF back and fails on a pin or supply strap that is not where the
+interface specification puts it.
 
 Other targets are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
-`drt`, `finish`, `gds`, `check`, `check-trunk`, `density`, `equiv`,
-`mutant-proofs`, `clock-report`, `clock-picture` and `ir-ends`.
-`make cts CTS_SCRIPT=cts_star` builds the star tree in place of the
-builder's.
+`drt`, `finish`, `gds`, `check`, `check-spares-damaged`, `check-trunk`,
+`density`, `equiv`, `mutant-proofs`, `clock-report`, `clock-picture`,
+`spare-picture`, `ir-ends`, `eco-copy`, `eco-synth`, `eco-final`,
+`eco-check` and `ring-out-timing-base`. `make cts CTS_SCRIPT=cts_star`
+builds the star tree in place of the builder's.
 
 ## Tools
 
@@ -149,3 +195,4 @@ are described in `tools/README.rst`. Everything that names them is in
 - `doc/interface.rst`: ports, protocols, the ring register map and resets.
 - `doc/integration.rst`: the integration notes for the chip team.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `eco/`: the RTL, bench and constraint patches of the ECO of release 1.2.
