@@ -142,13 +142,13 @@ A tone with b bits (2 to 15) maps its label to a point (X, Y) with odd integer
 coordinates, X from the odd-numbered label bits and Y from the even-numbered
 ones. For b = 2m, X - 1 over 2 is the m-bit two's complement number
 (v(2m-1) ... v3, v1) and Y - 1 over 2 is (v(2m-2) ... v2, v0). The square then
-spans |X|, |Y| <= 2^m - 1. Bit v1 sets X mod 4 (1 for v1 = 0, 3 for v1 = 1),
+spans ``|X|``, ``|Y|`` <= 2^m - 1. Bit v1 sets X mod 4 (1 for v1 = 0, 3 for v1 = 1),
 and v0 sets Y mod 4 in the same way.
 
 Odd sizes of 5 bits and more (b = 2m + 1, m >= 2) are crosses. X - 1 over 2 is
 the m-bit number (v(2m-1) ... v3, v1), and Y - 1 over 2 is the (m+1)-bit number
 (v(2m) ... v2, v0). This rectangle is 2^(m+1) units wide and twice as tall. With
-the block size B = 2^(m-1), its points with |Y| > 3B - 1 are moved into two side
+the block size B = 2^(m-1), its points with ``|Y|`` > 3B - 1 are moved into two side
 columns by the shifts below. Every shift is a multiple of 4, so cosets are
 kept.
 
@@ -171,8 +171,8 @@ kept.
      - (X - 4B, Y + 2B)
      - (X - 2B, Y + 4B)
 
-The cross then spans |X|, |Y| <= L = 3B - 1, and its corners, where both |X|
-and |Y| exceed T = 2^m - 1, are empty. For b = 5 this is the 32-point cross
+The cross then spans ``|X|``, ``|Y|`` <= L = 3B - 1, and its corners, where both ``|X|``
+and ``|Y|`` exceed T = 2^m - 1, are empty. For b = 5 this is the 32-point cross
 with L = 5 and T = 3, and for b = 15 it reaches 191.
 
 The 3-bit constellation has its own table:
@@ -219,7 +219,7 @@ Clamp
    Before slicing, each tone's received point is clamped to its constellation.
    A square of 2m bits clamps each coordinate to +-(2^m - 1). The 3-bit
    constellation clamps each to +-3. A cross clamps each to +-L first. Then, if
-   both |X| and |Y| exceed T, the coordinate with the smaller excess over T is
+   both ``|X|`` and ``|Y|`` exceed T, the coordinate with the smaller excess over T is
    clamped to +-T, keeping its sign. On equal excess X is clamped.
 
 Per-dimension slice
