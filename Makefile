@@ -116,7 +116,7 @@ test: $(TEST_STEPS)
 # layers, and TREE_OPTIONS_TCL gives the tree builder options of its own.
 FAST_LIB          := $(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl flow/extract.tcl $(TRUNK_ROUTING_TCL) $(TREE_OPTIONS_TCL) \
+ROUTE_INPUTS := $(FAST_LIB) constraints/shift.sdc flow/check_trunk.tcl flow/route_steps.tcl flow/extract.tcl $(TRUNK_ROUTING_TCL) $(TREE_OPTIONS_TCL) \
                 $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
                 $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 set trunk_procs_only 1
 source flow/check_trunk.tcl
+source flow/route_steps.tcl
 
 # READ
 # The base's routed database with its fill. No cell is added, moved or
@@ -301,59 +302,14 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $layout_dir/route_drc.rpt -verbose 1
 
 # The router can taper a trunk wire near the touched nets, as in the base.
-for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
-    set tapered {}
-    foreach net [trunk_nets] {
-        if {[llength [lindex [trunk_coverage $net] 2]] > 0} {
-            lappend tapered $net
-        }
-    }
-    puts "trunk repair round $round: [llength $tapered] nets short of the rule\
-        [lmap net $tapered {$net getName}]"
-    if {[llength $tapered] == 0} {
-        break
-    }
-    global_route -start_incremental
-    foreach net $tapered {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $layout_dir/route_drc.rpt -verbose 1 \
-        -first_nets [lmap net $tapered {$net getName}]
-}
+repair_trunk_tapers
 
 # CHECKS
-global_connect
-check_supplies
-check_macros
-if {[catch {check_placement -verbose} message]} {
-    fail "check_placement: $message"
-}
-tee -variable drc_log [list detailed_route -check_only -output_drc $layout_dir/final_drc.rpt]
-if {![regexp {Number of violations = (\d+)} $drc_log -> violations]} {
-    fail "the router's check gave no count of violations"
-}
-if {$violations > 0} {
-    fail "$violations router violations, listed in $layout_dir/final_drc.rpt"
-}
-set antennas [check_antennas]
-if {$antennas > 0} {
-    fail "$antennas antenna violations"
-}
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
-        fail "check_power_grid -net $net: $message"
-    }
-}
-set trunk_faults 0
-foreach net [trunk_nets] {
-    incr trunk_faults [llength [lindex [trunk_coverage $net] 2]]
-}
+lassign [check_final] violations antennas
+set trunk_faults [count_trunk_faults]
 
 # SAVE
-save_stage final
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $layout_dir/final.v
+save_final
 
 # SCAN CHAINS
 # The base's chain report with the register at the head of its chain.
@@ -377,38 +333,12 @@ close $input
 close $output
 
 # REPORTS
-extract_both_corners final
-set report $layout_dir/final.rpt
-set channel [open $report w]
-write_timing_summary $channel
-puts $channel "router violations: $violations"
-puts $channel "antenna violations: $antennas"
-puts $channel "trunk pieces short of the rule: $trunk_faults"
-puts $channel "spares used: [$register getName] [$gate getName] [$select getName]"
-set counts [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-        dict incr counts macros
-    } elseif {$master eq $tap_master} {
-        dict incr counts taps
-    } elseif {$master in $fill_cells} {
-        dict incr counts fill
-    } else {
-        dict incr counts cells
-    }
-}
-puts $channel [format "standard cells %d, taps %d, fill %d, macros %d" \
-    [dict get $counts cells] [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
-close $channel
-foreach command {
+write_routed_report final $violations $antennas [list "trunk pieces short of the rule: $trunk_faults" \
+    "spares used: [$register getName] [$gate getName] [$select getName]" [cell_counts]] {
     {report_clock_latency -corner slow -digits 3}
     {report_clock_latency -corner fast -digits 3}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     {report_checks -to ring_out -path_delay min_max -format full_clock_expanded -digits 3}
     report_design_area
-} {
-    tee -append -file $report $command
 }
-tee -file $layout_dir/final_paths.rpt {report_checks -path_delay min_max -group_path_count 5 \
-    -format full_clock_expanded -fields {slew cap fanout}}
+write_final_paths

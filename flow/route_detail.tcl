@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 set trunk_procs_only 1
 source flow/check_trunk.tcl
+source flow/route_steps.tcl
 
 # READ
 read_db $layout_dir/grt.odb
@@ -86,41 +87,14 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $layout_dir/route_drc.rpt -verbose 1
 
 # TRUNK REPAIR
-# Where pins crowd, the router tapers some trunk wires to the least width
-# well away from the pins. Those nets are routed again on their own, with
-# the rest of the design in place, which gives them room for the rule.
-for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
-    set tapered {}
-    foreach net [trunk_nets] {
-        if {[llength [lindex [trunk_coverage $net] 2]] > 0} {
-            lappend tapered $net
-        }
-    }
-    puts "trunk repair round $round: [llength $tapered] nets short of the rule\
-        [lmap net $tapered {$net getName}]"
-    if {[llength $tapered] == 0} {
-        break
-    }
-    global_route -start_incremental
-    foreach net $tapered {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $layout_dir/route_drc.rpt -verbose 1 \
-        -first_nets [lmap net $tapered {$net getName}]
-}
+# Trunk wires that the router tapered near crowded pins are routed again on
+# their own.
+repair_trunk_tapers
 
 # CHECKS
-tee -variable drc_log [list detailed_route -check_only -output_drc $layout_dir/route_drc.rpt]
-if {![regexp {Number of violations = (\d+)} $drc_log -> violations]} {
-    fail "the router's check gave no count of violations"
-}
+set violations [router_violations $layout_dir/route_drc.rpt]
 set antennas [check_antennas]
-set trunk_faults 0
-foreach net [trunk_nets] {
-    incr trunk_faults [llength [lindex [trunk_coverage $net] 2]]
-}
+set trunk_faults [count_trunk_faults]
 
 # SAVE
 # The database is written before extraction, which drops the router's
@@ -130,28 +104,11 @@ check_supplies
 save_stage route
 
 # REPORTS
-extract_both_corners route
-set report $layout_dir/route.rpt
-set channel [open $report w]
-write_timing_summary $channel
-puts $channel "router violations: $violations"
-puts $channel "antenna violations: $antennas"
-puts $channel "trunk pieces short of the rule: $trunk_faults"
 set cells 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_master} {
         incr cells
     }
 }
-puts $channel "standard cells $cells, taps excluded"
-close $channel
-foreach command {
-    {report_clock_latency -corner slow -digits 3}
-    {report_clock_latency -corner fast -digits 3}
-    {report_clock_skew -corner slow -digits 3}
-    {report_clock_skew -corner fast -hold -digits 3}
-    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    report_design_area
-} {
-    tee -append -file $report $command
-}
+write_routed_report route $violations $antennas [list "trunk pieces short of the rule: $trunk_faults" \
+    "standard cells $cells, taps excluded"]

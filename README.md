@@ -92,8 +92,6 @@ Open, each written up in the run records and the integration notes:
 - `make release` does not record: the command refuses `--record` with
   `--release`, so the record comes from the two sign-off runs of `make
   signoff`, which the release runs compare with.
-- The ECO script repeats the base's routing checks and trunk repair loop
-  (`flow/finish.tcl`, `flow/route_detail.tcl`) instead of sharing them.
 - Mutants 2, 15 and 92 survive. None changes an output; `make
   mutant-proofs` proves each at its unit, and two steps for 15 and 92 are
   argued, not proved, at the whole design.
