@@ -10,7 +10,7 @@ export LAYOUT_THREADS LAYOUT_DIR FLOW_HOME PDK_ROOT OPENROAD_EXE
 
 # Each stage reruns only when the content of its inputs changes: the
 # previous database, the scripts and settings, the constraints and the views.
-STAGE_INPUTS := flow/settings.tcl flow/common.tcl constraints/func.sdc /opt/signoff/sdc.tcl \
+STAGE_INPUTS := flow/settings.tcl flow/common.tcl $(or $(FUNC_SDC),constraints/func.sdc) /opt/signoff/sdc.tcl \
                 $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(SRAM_LEF_VIEW) $(SRAM_LIB_VIEW)
 
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,OUTPUTS)

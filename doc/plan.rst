@@ -499,6 +499,19 @@ after global placement, balanced to within one flop. A chain never ends on
 the first stage of a synchronizer. ``scan_in[3:0]`` and ``scan_out[3:0]`` are
 ports of the RTL, with the outputs tied low until the chains are stitched.
 
+A layout synthesized from the patched RTL of the ring output change (see The
+ring output change) contains its falling-edge register as ordinary logic.
+The stitch puts every falling-edge register on a clock of the chains between
+``scan_in`` and the first rising-edge flop of the chain whose head is
+nearest, as the ECO does. There it adds one shift cycle. Inside a chain it
+would add none and lose the captured bit of the flop before it. A chain with
+such a head takes one rising-edge flop less where it would otherwise be
+among the longer chains, so the chains still differ by one shift cycle at
+most. The chain report lists the register first in its chain and counts it
+in the chain's length. The chain check fails a chain in which a
+falling-edge register follows a rising-edge flop, and the scan shift
+simulation fails a chain whose delay is not its length in the report.
+
 Timing budget
 -------------
 

@@ -460,6 +460,7 @@ check scan_chains {
     }
     set seen [dict create]
     set lengths {}
+    set falling_chains {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -467,6 +468,7 @@ check scan_chains {
         }
         set net [$bterm getNet]
         set length 0
+        set rising 0
         set last ""
         while 1 {
             set next {}
@@ -490,6 +492,15 @@ check scan_chains {
                 error "chain $chain runs into [$inst getName] a second time"
             }
             dict set seen [$inst getName] $chain
+            # A falling-edge register adds a shift cycle only ahead of the
+            # first rising-edge flop. Further down it loses a captured bit.
+            if {[$inst findITerm CLK_N] eq "NULL"} {
+                incr rising
+            } elseif {$rising > 0} {
+                error "chain $chain has the falling-edge register [$inst getName] after $rising rising-edge flops"
+            } else {
+                lappend falling_chains $chain
+            }
             set last $inst
             incr length
             set net [[$inst findITerm Q] getNet]
@@ -531,8 +542,12 @@ check scan_chains {
     if {$spread > 1} {
         error "chain lengths $lengths differ by $spread"
     }
-    format "%d chains of %s flops, none ending on one of %d synchronizer first stages, %d idle spare registers left out" \
-        $scan_chains [join $lengths /] [llength $first_stages] [llength $idle_spare_flops]
+    set text [format "%d chains of %s flops, none ending on one of %d synchronizer first stages, %d idle spare registers left out" \
+        $scan_chains [join $lengths /] [llength $first_stages] [llength $idle_spare_flops]]
+    if {[llength $falling_chains] > 0} {
+        append text ", a falling-edge register heading chain [join [lsort -unique $falling_chains] {, }]"
+    }
+    set text
 }
 
 check scan_enable {

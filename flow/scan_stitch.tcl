@@ -20,8 +20,13 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+proc pin_clocks {inst pin} {
+    return [lmap clock [get_property [get_pins "[$inst getName]/$pin"] clocks] {get_name $clock}]
+}
+
 # SCAN FLOPS
 set flops {}
+set falling {}
 set idle_spares 0
 foreach inst [$block getInsts] {
     if {[is_idle_spare $inst]} {
@@ -33,22 +38,46 @@ foreach inst [$block getInsts] {
     }
     if {[is_scan_flop [$inst getMaster]]} {
         lassign [center $inst] x y
-        lappend flops [list $inst $x $y]
+        if {[$inst findITerm CLK_N] ne "NULL"} {
+            lappend falling [list $inst $x $y]
+        } else {
+            lappend flops [list $inst $x $y]
+        }
     }
 }
 set first_stages [sync_first_stages]
 set core_flops [dict create]
+set chain_clocks [dict create]
 foreach flop $flops {
     set inst [lindex $flop 0]
-    set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
-    if {[lmap clock $clocks {get_name $clock}] eq [list $scan_clock]} {
+    set clocks [pin_clocks $inst CLK]
+    if {$clocks eq [list $scan_clock]} {
         dict set core_flops $inst 1
     }
+    foreach clock $clocks {
+        dict set chain_clocks $clock 1
+    }
 }
-puts "scan flops: [llength $flops], [dict size $core_flops] of them on $scan_clock alone,\
-    synchronizer first stages: [llength $first_stages], idle spare cells left out: $idle_spares"
+foreach flop $falling {
+    set inst [lindex $flop 0]
+    set clocks [pin_clocks $inst CLK_N]
+    if {[llength $clocks] == 0} {
+        fail "falling-edge register [$inst getName] has no clock"
+    }
+    foreach clock $clocks {
+        if {![dict exists $chain_clocks $clock]} {
+            fail "falling-edge register [$inst getName] is on $clock, which no rising-edge flop of the chains shares"
+        }
+    }
+}
+puts "scan flops: [llength $flops] on the rising edge and [llength $falling] on the falling edge,\
+    [dict size $core_flops] of them on $scan_clock alone, synchronizer first stages: [llength $first_stages],\
+    idle spare cells left out: $idle_spares"
 if {[llength $flops] < $scan_chains} {
     fail "[llength $flops] scan flops for $scan_chains chains"
+}
+if {[llength $falling] > $scan_chains} {
+    fail "[llength $falling] falling-edge registers for $scan_chains chain heads"
 }
 
 # ORDER
@@ -107,47 +136,109 @@ proc serpentine {flops} {
     return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
 }
 
+proc order_chains {flops lengths} {
+    global core_flops first_stages scan_clock
+    set chains {}
+    set start 0
+    set chain 0
+    foreach length $lengths {
+        set slice [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+
+        set ordered {}
+        foreach group [clock_groups $slice] {
+            lappend ordered {*}[serpentine $group]
+        }
+
+        # Both ends sit on flops of the core clock, so that scan_in and scan_out
+        # are core paths in operation. The last flop is no synchronizer first
+        # stage and has an asynchronous reset, so that scan_out is known after
+        # reset. The nearest flop that qualifies is moved to each end.
+        set index [llength $ordered]
+        while {[incr index -1] >= 0} {
+            set inst [lindex $ordered $index]
+            if {[dict exists $core_flops $inst] && $inst ni $first_stages
+                && [$inst findITerm RESET_B] ne "NULL"} {
+                break
+            }
+        }
+        if {$index < 0} {
+            fail "chain $chain has no flop of $scan_clock with a reset to end on"
+        }
+        set ordered [concat [lreplace $ordered $index $index] [list $inst]]
+        set index -1
+        while {[incr index] < [llength $ordered] - 1} {
+            if {[dict exists $core_flops [lindex $ordered $index]]} {
+                break
+            }
+        }
+        if {$index == [llength $ordered] - 1} {
+            fail "chain $chain has no second flop of $scan_clock to start on"
+        }
+        set ordered [concat [list [lindex $ordered $index]] [lreplace $ordered $index $index]]
+        lappend chains $ordered
+        incr chain
+    }
+    return $chains
+}
+
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
-set chains {}
-set start 0
+set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
-    set slice [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
+    lappend lengths [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+}
+set chains [order_chains $flops $lengths]
 
-    set ordered {}
-    foreach group [clock_groups $slice] {
-        lappend ordered {*}[serpentine $group]
-    }
-
-    # Both ends sit on flops of the core clock, so that scan_in and scan_out
-    # are core paths in operation. The last flop is no synchronizer first
-    # stage and has an asynchronous reset, so that scan_out is known after
-    # reset. The nearest flop that qualifies is moved to each end.
-    set index [llength $ordered]
-    while {[incr index -1] >= 0} {
-        set inst [lindex $ordered $index]
-        if {[dict exists $core_flops $inst] && $inst ni $first_stages
-            && [$inst findITerm RESET_B] ne "NULL"} {
-            break
+# FALLING-EDGE REGISTERS
+# A falling-edge register goes between scan_in and the first rising-edge
+# flop of a chain, where it adds one shift cycle. Further down it would
+# sample the flop before it only after that flop has shifted, so the
+# captured bit of that flop would be lost and no cycle added. Each register
+# takes the chain with the nearest head that has none yet. scan_in then
+# reaches the register's own clock, and the constraints must bound it.
+set heads [dict create]
+foreach flop $falling {
+    lassign $flop inst x y
+    set best -1
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        if {[dict exists $heads $chain]} {
+            continue
+        }
+        set reach [distance [center [lindex $chains $chain 0]] [list $x $y]]
+        if {$best < 0 || $reach < $best_reach} {
+            set best $chain
+            set best_reach $reach
         }
     }
-    if {$index < 0} {
-        fail "chain $chain has no flop of $scan_clock with a reset to end on"
-    }
-    set ordered [concat [lreplace $ordered $index $index] [list $inst]]
-    set index -1
-    while {[incr index] < [llength $ordered] - 1} {
-        if {[dict exists $core_flops [lindex $ordered $index]]} {
-            break
+    dict set heads $best $inst
+    puts [format "chain %d: falling-edge register %s goes ahead of %s, %.1f um away" \
+        $best [$inst getName] [[lindex $chains $best 0] getName] [microns $best_reach]]
+}
+
+# The chains stay within one shift cycle of each other. The longer chains
+# are those with a falling-edge head first, which then take one rising-edge
+# flop less, and the slices are cut again where that moves a boundary.
+if {[dict size $heads] > 0} {
+    set cycles [expr {$total + [dict size $heads]}]
+    set longer [lsort -integer [dict keys $heads]]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        if {$chain ni $longer} {
+            lappend longer $chain
         }
     }
-    if {$index == [llength $ordered] - 1} {
-        fail "chain $chain has no second flop of $scan_clock to start on"
+    set longer [lrange $longer 0 [expr {$cycles % $scan_chains - 1}]]
+    set balanced {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend balanced [expr {$cycles / $scan_chains + ($chain in $longer) - [dict exists $heads $chain]}]
     }
-    set ordered [concat [list [lindex $ordered $index]] [lreplace $ordered $index $index]]
-    lappend chains $ordered
+    if {$balanced ne $lengths} {
+        puts "rising-edge flops per chain: $lengths cut again as $balanced"
+        set chains [order_chains $flops $balanced]
+    }
+    dict for {chain inst} $heads {
+        lset chains $chain [concat [list $inst] [lindex $chains $chain]]
+    }
 }
 
 # STITCH
