@@ -4,19 +4,21 @@ include tools/tools.mk
 LAYOUT_DIR     := build/layout
 OPENROAD_EXE   ?= openroad
 LAYOUT_THREADS ?= 8
+OUTLINE        ?= base
+FUNC_SDC       ?= constraints/func.sdc
 
 export SYNTH_NETLIST TECH_LEF CELL_LEF SLOW_LIB SRAM_LEF_VIEW SRAM_LIB_VIEW
-export LAYOUT_THREADS LAYOUT_DIR FLOW_HOME PDK_ROOT OPENROAD_EXE
+export LAYOUT_THREADS LAYOUT_DIR FLOW_HOME PDK_ROOT OPENROAD_EXE OUTLINE
 
 # Each stage reruns only when the content of its inputs changes: the
 # previous database, the scripts and settings, the constraints and the views.
-STAGE_INPUTS := flow/settings.tcl flow/common.tcl $(or $(FUNC_SDC),constraints/func.sdc) /opt/signoff/sdc.tcl \
+STAGE_INPUTS := flow/settings.tcl flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
                 $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(SRAM_LEF_VIEW) $(SRAM_LIB_VIEW)
 
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,OUTPUTS)
 define layout_stage
 @tclsh flow/stage.tcl -name $(1) -dir $(LAYOUT_DIR) \
-	-in "$(STAGE_INPUTS) flow/$(2).tcl $(3)" -out "$(4)" -env LAYOUT_THREADS \
+	-in "$(STAGE_INPUTS) flow/$(2).tcl $(3)" -out "$(4)" -env "LAYOUT_THREADS OUTLINE" \
 	-- $(PNR_EXE) -exit flow/$(2).tcl
 endef
 
@@ -54,6 +56,18 @@ check-damaged: place
 	tclsh flow/damage_def.tcl $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/damaged.def
 	@$(call floorplan_check,$(LAYOUT_DIR)/damaged.def,check_damaged); \
 	if [ $$status -eq 0 ]; then echo "the damaged copy passed the check"; exit 1; fi
+
+# Held to the other outline's utilization, the check must fail on that
+# item alone.
+HELD_UTILIZATION := $(if $(filter compact,$(OUTLINE)),0.48,0.545)
+
+.PHONY: check-held-damaged
+check-held-damaged: place
+	@CHECK_UTILIZATION=$(HELD_UTILIZATION) $(call floorplan_check,$(LAYOUT_DIR)/place.def,check_held); \
+	if [ $$status -eq 0 ]; then echo "the check passed at $(HELD_UTILIZATION) utilization"; exit 1; fi; \
+	if [ "$$(grep -E '^(FAIL|ERROR)' $(LAYOUT_DIR)/logs/check_held.log | cut -d: -f1)" != "FAIL utilization" ]; then \
+		echo "the check held to $(HELD_UTILIZATION) did not fail on utilization alone"; exit 1; fi; \
+	echo "held to $(HELD_UTILIZATION) utilization, the check failed on that alone"
 
 # The check must fail on each of three copies of the placed design: a
 # register out of its chain, the test cluster moved from its pins, and a
@@ -368,6 +382,22 @@ eco-signoff: eco-final eco-check eco-synth
 	$(MAKE) ring-out-timing ring-out-timing-base
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out $(ECO_SIGNOFF)
 	$(MAKE) ir-ends LAYOUT_DIR=$(ECO_LAYOUT_DIR) IR_DIR=$(ECO_DIR)/ir IR_POWER=$(ECO_SIGNOFF)/power/instances.tsv
+
+# COMPACT DERIVATIVE
+# The patched copy's netlist in the compact outline, by the base's scripts
+# and settings, with the outline's own arrangement.
+COMPACT_DIR        := build/compact
+COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
+COMPACT_CONFIG     := signoff/tcm_decoder_compact.toml
+COMPACT_SIGNOFF    := build/signoff/tcm_decoder_compact
+COMPACT_MAKE       := $(MAKE) OUTLINE=compact LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SYNTH_DIR=$(ECO_DIR)/synth \
+                      RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+                      SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+
+# Any target of the flow runs on the derivative as compact-TARGET, for
+# example compact-place, compact-check or compact-final.
+compact-%: eco-copy
+	$(COMPACT_MAKE) $*
 
 # RELEASE
 # The release bars on the base and on the ECO, after make signoff in the

@@ -5,8 +5,11 @@ set def_file $layout_dir/place.def
 if {[info exists ::env(CHECK_DEF)]} {
     set def_file $::env(CHECK_DEF)
 }
-set limits_file signoff/tcm_decoder.limits.toml
-set tolerance 0.005             ;# outline ratios and the 48% rule
+set limits_file [expr {$outline eq "base" ? "signoff/tcm_decoder.limits.toml" : "signoff/tcm_decoder_$outline.limits.toml"}]
+set tolerance 0.005             ;# outline ratios and the utilization rule
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+    set utilization $::env(CHECK_UTILIZATION)
+}
 
 foreach file [list $def_file $netlist $limits_file] {
     if {![file readable $file]} {
@@ -82,15 +85,15 @@ check utilization {
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set start [expr {$area / $core_area}]
     if {abs($start / $utilization - 1) > $tolerance} {
-        error [format "the netlist fills %.2f%% of the core, not %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+        error [format "the netlist fills %.2f%% of the core, not %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
     }
     set placed 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set placed [expr {$placed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    format "%d cells and macros of the netlist fill %.2f%% of the core, the placed design %.2f%%" \
-        $count [expr {100 * $start}] [expr {100 * $placed / $core_area}]
+    format "%d cells and macros of the netlist fill %.2f%% of the core (%s outline, %.1f%%), the placed design %.2f%%" \
+        $count [expr {100 * $start}] $outline [expr {100 * $utilization}] [expr {100 * $placed / $core_area}]
 }
 
 # MACROS
@@ -139,18 +142,25 @@ check macro_legality {
     format "on the grid, inside the core, fixed, apart"
 }
 
-# Rows of macros from west to east, north and south of the middle
+# Rows of macros from west to east, north and south of the middle, and
+# the turned macros of the column from north to south
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set row_macros(north) {}
 set row_macros(south) {}
+set column_macros {}
 foreach inst $macros {
     set box [$inst getBBox]
+    if {[$box dx] < [$box dy]} {
+        lappend column_macros [list $inst [$box yMin]]
+        continue
+    }
     set side [expr {[$box yMin] + [$box yMax] > 2 * $middle ? "north" : "south"}]
     lappend row_macros($side) [list $inst [$box xMin]]
 }
 foreach side {north south} {
     set row_macros($side) [lmap entry [lsort -integer -index 1 $row_macros($side)] {lindex $entry 0}]
 }
+set column_macros [lmap entry [lsort -integer -decreasing -index 1 $column_macros] {lindex $entry 0}]
 set row_plan(north) $north_row
 set row_plan(south) $south_row
 set allowed(north) {R0 MY}
@@ -169,8 +179,21 @@ check macro_order {
             }
         }
     }
-    format "north %s, south %s" \
-        [join [dict keys [dict create {*}$north_row]]] [join [dict keys [dict create {*}$south_row]]]
+    if {[llength $column_macros] != [llength $macro_column] / 2} {
+        error "[llength $column_macros] turned macros, the column has [expr {[llength $macro_column] / 2}]"
+    }
+    foreach {label orient} $macro_column inst $column_macros {
+        set path [dict get $macro_paths $label]
+        if {[string first "$path." [string map {/ .} [$inst getName]]] != 0} {
+            error "[$inst getName] stands where $label ($path) belongs in the column"
+        }
+    }
+    set text [format "north %s, south %s" \
+        [join [dict keys [dict create {*}$north_row]]] [join [dict keys [dict create {*}$south_row]]]]
+    if {[llength $macro_column] > 0} {
+        append text ", column " [join [dict keys [dict create {*}$macro_column]]]
+    }
+    set text
 }
 
 check macro_orientation {
@@ -185,7 +208,36 @@ check macro_orientation {
             }
         }
     }
-    format "port-0 edges face the band (north R0/MY, south MX/R180)"
+    set text "port-0 edges face the band (north R0/MY, south MX/R180)"
+
+    # In the column, data pins face west and control pins face the opening
+    # between the two macros.
+    foreach {label orient} $macro_column inst $column_macros {
+        if {[$inst getOrient] ne $orient} {
+            error "$label [$inst getName] is [$inst getOrient], not $orient"
+        }
+    }
+    foreach inst $column_macros facing [lrange {south north} 0 [llength $column_macros]-1] {
+        set box [$inst getBBox]
+        set data [[$inst findITerm {dout0[0]}] getBBox]
+        set control [[$inst findITerm csb0] getBBox]
+        if {[$data xMin] != [$box xMin]} {
+            error "the port-0 data pins of [$inst getName] don't face west"
+        }
+        set edge [expr {$facing eq "south" ? [$box yMin] : [$box yMax]}]
+        if {[$control yMin] != $edge && [$control yMax] != $edge} {
+            error "the control pins of [$inst getName] don't face the opening"
+        }
+    }
+    if {[llength $column_macros] == 2} {
+        lassign [lmap inst $column_macros {$inst getBBox}] north_box south_box
+        if {[$north_box xMin] != [$south_box xMin]} {
+            error "the column's macros don't line up"
+        }
+        append text [format ", column data pins west and control pins facing the %.2f um opening" \
+            [microns [expr {[$north_box yMin] - [$south_box yMax]}]]]
+    }
+    set text
 }
 
 check macro_gaps {
@@ -218,7 +270,24 @@ check macro_gaps {
             }
         }
     }
-    format "narrowest gap %.2f um, nearest core edge %.2f um" [microns $least_gap] [microns $least_edge]
+    set text [format "narrowest gap %.2f um, nearest core edge %.2f um" [microns $least_gap] [microns $least_edge]]
+    foreach inst $column_macros {
+        set box [$inst getBBox]
+        foreach edge [list [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}] [expr {[$box yMin] - [$core yMin]}]] {
+            if {$edge < [$core dy] / 2 && [microns $edge] < $edge_gap} {
+                error [format "%s: %.2f um to the core edge, under %.1f um" [$inst getName] [microns $edge] $edge_gap]
+            }
+        }
+    }
+    if {[llength $column_macros] > 0} {
+        set row_east [expr {max([[[lindex $row_macros(north) end] getBBox] xMax], [[[lindex $row_macros(south) end] getBBox] xMax])}]
+        set channel [expr {[[[lindex $column_macros 0] getBBox] xMin] - $row_east}]
+        if {[microns $channel] < $control_min} {
+            error [format "column channel of %.2f um, under %.0f um" [microns $channel] $control_min]
+        }
+        append text [format ", column channel %.2f um" [microns $channel]]
+    }
+    set text
 }
 
 # Gaps too narrow for tapped rows must hold no row and sit under a hard
@@ -329,19 +398,19 @@ proc planned_edge {name} {
     return none
 }
 
-# The widest control channels of the south row
-set widest 0
-set wide_channels {}
-foreach left [lrange $row_macros(south) 0 end-1] right [lrange $row_macros(south) 1 end] {
-    set x1 [[$left getBBox] xMax]
-    set x2 [[$right getBBox] xMin]
-    if {$x2 - $x1 > $widest} {
-        set widest [expr {$x2 - $x1}]
-        set wide_channels {}
-    }
-    if {$x2 - $x1 == $widest} {
-        lappend wide_channels [list $x1 $x2]
-    }
+# The clock channel, between the two south macros that the arrangement
+# names, and the opening between the column's macros
+set clock_channel {}
+set south_labels [dict keys [dict create {*}$south_row]]
+set index [lsearch -exact $south_labels [lindex $clock_channel_macros 0]]
+if {$index >= 0 && [lindex $south_labels [expr {$index + 1}]] eq [lindex $clock_channel_macros 1] &&
+    [llength $row_macros(south)] == [llength $south_labels]} {
+    set clock_channel [list [[[lindex $row_macros(south) $index] getBBox] xMax] \
+        [[[lindex $row_macros(south) [expr {$index + 1}]] getBBox] xMin]]
+}
+set opening {}
+if {[llength $column_macros] == 2} {
+    set opening [list [[[lindex $column_macros 1] getBBox] yMax] [[[lindex $column_macros 0] getBBox] yMin]]
 }
 
 check pin_edges {
@@ -368,20 +437,25 @@ check pin_edges {
                 if {![string match $pattern $name]} {
                     continue
                 }
-                set inside 0
-                foreach channel $wide_channels {
-                    if {$x >= [lindex $channel 0] && $x <= [lindex $channel 1]} {
-                        set inside 1
-                    }
+                if {$clock_channel eq ""} {
+                    error "no channel between [join $clock_channel_macros { and }] in the south row"
                 }
-                if {!$inside} {
-                    error [format "%s at x %.2f um is not in the widest south channel" $name [microns $x]]
+                if {$x < [lindex $clock_channel 0] || $x > [lindex $clock_channel 1]} {
+                    error [format "%s at x %.2f um is not in the channel between %s" $name [microns $x] \
+                        [join $clock_channel_macros " and "]]
+                }
+            }
+            if {$edge eq "east" && $east_pin_region eq "opening"} {
+                set box [$bterm getBBox]
+                if {$opening eq "" || [$box yMin] < [lindex $opening 0] || [$box yMax] > [lindex $opening 1]} {
+                    error [format "%s at y %.2f um is not in the opening of the column" $name [microns [$box yMin]]]
                 }
             }
         }
         incr count
     }
-    format "%d signal pins on their edges and layers, %s in the widest south channel" $count $clock_channel_pins
+    format "%d signal pins on their edges and layers, %s in the channel between %s, east pins in the %s" \
+        $count $clock_channel_pins [join $clock_channel_macros " and "] $east_pin_region
 }
 
 # ROUTING AND POWER LAYERS
@@ -389,6 +463,11 @@ check routing_layers {
     set channel [open $limits_file]
     set limits [read $channel]
     close $channel
+    if {[regexp -line {^include\s*=\s*"([^"]+)"} $limits -> included]} {
+        set channel [open $included]
+        append limits \n [read $channel]
+        close $channel
+    }
     if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
         ![regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer]} {
         error "$limits_file gives no top_layer and top_supply_layer"

@@ -207,7 +207,7 @@ proc check_macros {} {
 # The box in front of the port-0 pins on the lower edge of the master, as
 # wide as those pins and the halo on each side, pin_keepout_depth deep.
 # That edge is the lower edge of the placed macro in R0 and MY, the upper
-# edge in MX and R180.
+# edge in MX and R180, and the west edge in MXR90 and R270.
 proc pin_keepout {inst} {
     set master [$inst getMaster]
     set low {}
@@ -233,6 +233,16 @@ proc pin_keepout {inst} {
         fail "[$master getName] has no port-0 pins on met4 at its lower edge"
     }
     set box [$inst getBBox]
+    # A turned macro has its port-0 pins on its west edge, where the
+    # master's x runs up in MXR90 and down in R270.
+    if {[$inst getOrient] in {MXR90 R270}} {
+        if {[$inst getOrient] eq "R270"} {
+            lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
+        }
+        set bottom [expr {[$box yMin] + $low - [dbu $::macro_halo]}]
+        set top [expr {[$box yMin] + $high + [dbu $::macro_halo]}]
+        return [list [expr {[$box xMin] - [dbu $::pin_keepout_depth]}] $bottom [$box xMin] $top]
+    }
     if {[$inst getOrient] in {MY R180}} {
         lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high
     }

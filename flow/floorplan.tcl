@@ -50,7 +50,7 @@ set site_width [microns [$site getWidth]]
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
-puts [format "48%% rule: core %.2f x %.2f um" $core_width $core_height]
+puts [format "%.1f%% rule: core %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
 lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -120,10 +120,23 @@ set gap_kinds [gap_kinds $north_row {R0 MY}]
 if {[gap_kinds $south_row {MX R180}] ne $gap_kinds} {
     fail "the north and south rows have their channels in different places"
 }
+
+# The column's macros lie on their side, so it is as wide as a macro is
+# high. Its channel shares the leftover width with the control channels,
+# and takes what snapping to sites leaves over.
+set column_width 0
+set column_channels 0
+if {[llength $macro_column] > 0} {
+    if {[llength $macro_column] != 4 || [lindex $macro_column 1] ne "MXR90" || [lindex $macro_column 3] ne "R270"} {
+        fail "the column {$macro_column} is not a north macro in MXR90 over a south one in R270"
+    }
+    set column_width $macro_height
+    set column_channels 1
+}
 set back_count [llength [lsearch -all $gap_kinds back]]
 set control_count [expr {$columns - 1 - $back_count}]
-set spare [expr {[$core dx] - 2 * $edge_dbu - $columns * $macro_width - $back_count * $back_dbu}]
-set control_dbu [expr {($spare / $control_count / $site_dbu) * $site_dbu}]
+set spare [expr {[$core dx] - 2 * $edge_dbu - $columns * $macro_width - $back_count * $back_dbu - $column_width}]
+set control_dbu [expr {($spare / ($control_count + $column_channels) / $site_dbu) * $site_dbu}]
 if {[microns $control_dbu] < $control_min} {
     fail [format "control channels of %.2f um, under %.0f um" [microns $control_dbu] $control_min]
 }
@@ -143,14 +156,33 @@ for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$x + ([lindex $gap_kinds $column] eq "control" ? $control_dbu : $back_dbu)}]
     }
 }
+set rows_east $x
+set placements {}
 foreach row [list $north_row $south_row] y [list $north_y $south_y] {
     foreach {label orient} $row x $column_x {
-        set inst $macro($label)
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        puts [format "macro %-3s %-28s %-4s at %9.3f %9.3f" $label [$inst getName] $orient [microns $x] [microns $y]]
+        lappend placements $label $orient $x $y
     }
+}
+if {[llength $macro_column] > 0} {
+    set stack_x [expr {[$core xMax] - $edge_dbu - $column_width}]
+    set column_channel [expr {$stack_x - $rows_east}]
+    if {[microns $column_channel] < $control_min} {
+        fail [format "column channel of %.2f um, under %.0f um" [microns $column_channel] $control_min]
+    }
+    set stack_north_y [expr {[$core yMin] + (([$core dy] - [dbu $edge_gap] - $macro_width) / $row_dbu) * $row_dbu}]
+    lassign $macro_column north_label north_orient south_label south_orient
+    lappend placements $north_label $north_orient $stack_x $stack_north_y $south_label $south_orient $stack_x $south_y
+    set opening_low [expr {$south_y + $macro_width}]
+    set opening_high $stack_north_y
+    puts [format "column: channel %.2f um, opening %.2f um from %.2f to %.2f um" [microns $column_channel] \
+        [microns [expr {$opening_high - $opening_low}]] [microns $opening_low] [microns $opening_high]]
+}
+foreach {label orient x y} $placements {
+    set inst $macro($label)
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-3s %-28s %-5s at %9.3f %9.3f" $label [$inst getName] $orient [microns $x] [microns $y]]
 }
 check_macros
 
@@ -175,27 +207,36 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
     -row_min_width $tap_distance
 
 # PINS
-# West and east pins face the band between the macro rows. South pins go
-# through the control channels.
+# West pins face the band between the macro rows, and east pins the band or
+# the opening in the column. South pins go through the control channels,
+# clk and the ring through the one that the arrangement names.
 set band_low [microns [expr {$south_y + $macro_height + [dbu $macro_halo]}]]
 set band_high [microns [expr {$north_y - [dbu $macro_halo]}]]
-set channels {}
+if {$east_pin_region eq "opening"} {
+    set east_low [microns [expr {$opening_low + [dbu $macro_halo]}]]
+    set east_high [microns [expr {$opening_high - [dbu $macro_halo]}]]
+} else {
+    set east_low $band_low
+    set east_high $band_high
+}
+set south_labels [dict keys [dict create {*}$south_row]]
+set clock_channel ""
+set other_channel ""
 for {set column 0} {$column < $columns - 1} {incr column} {
-    if {[lindex $gap_kinds $column] eq "control"} {
-        set left [expr {[lindex $column_x $column] + $macro_width}]
-        lappend channels [list $left [expr {$left + $control_dbu}]]
+    if {[lindex $gap_kinds $column] ne "control"} {
+        continue
+    }
+    set left [expr {[lindex $column_x $column] + $macro_width}]
+    set channel [list $left [expr {$left + $control_dbu}]]
+    if {[lrange $south_labels $column [expr {$column + 1}]] eq $clock_channel_macros} {
+        set clock_channel $channel
+    } else {
+        set other_channel $channel
     }
 }
-# Both control channels are equally wide. The one nearer the middle opens
-# onto the forward datapath and takes the clock.
-set middle [expr {[$core xMin] + [$core xMax]}]
-set ranked {}
-foreach channel $channels {
-    lappend ranked [list [expr {abs([lindex $channel 0] + [lindex $channel 1] - $middle)}] $channel]
+if {$clock_channel eq "" || $other_channel eq ""} {
+    fail "no control channel between $clock_channel_macros, or no second one"
 }
-set ranked [lsort -integer -index 0 $ranked]
-set clock_channel [lindex $ranked 0 1]
-set other_channel [lindex $ranked 1 1]
 
 proc ports_matching {patterns} {
     set names {}
@@ -224,7 +265,7 @@ foreach name [ports_matching [dict get $pin_edges south]] {
     }
 }
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_edges west]] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports_matching [dict get $pin_edges east]] -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_edges east]] -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $clock_pins -region [channel_region $clock_channel]
 set_io_pin_constraint -pin_names $south_pins -region [channel_region $other_channel]
 puts "pins: [llength $clock_pins] in the channel [channel_region $clock_channel], [llength $south_pins] in [channel_region $other_channel]"

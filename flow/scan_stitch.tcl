@@ -136,8 +136,50 @@ proc serpentine {flops} {
     return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
 }
 
+# A slice without a flop that can end a chain (a flop of the core clock
+# with a reset, no synchronizer first stage) trades its flop nearest in x
+# for the nearest such flop of another slice. The compact outline gave a
+# west slice of traceback and input registers, none of them reset.
+proc can_end {inst} {
+    global core_flops first_stages
+    return [expr {[dict exists $core_flops $inst] && $inst ni $first_stages && [$inst findITerm RESET_B] ne "NULL"}]
+}
+
+proc give_ends {flops lengths} {
+    set start 0
+    foreach length $lengths {
+        set end [expr {$start + $length - 1}]
+        set found 0
+        for {set index $start} {$index <= $end} {incr index} {
+            if {[can_end [lindex $flops $index 0]]} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            set best -1
+            for {set index 0} {$index < [llength $flops]} {incr index} {
+                if {($index < $start || $index > $end) && [can_end [lindex $flops $index 0]] &&
+                    ($best < 0 || abs($index - $start) < abs($best - $start))} {
+                    set best $index
+                }
+            }
+            if {$best >= 0} {
+                set near [expr {$best < $start ? $start : $end}]
+                set moved [lindex $flops $best]
+                lset flops $best [lindex $flops $near]
+                lset flops $near $moved
+                puts "slice from flop $start takes [[lindex $moved 0] getName] to end its chain"
+            }
+        }
+        incr start $length
+    }
+    return $flops
+}
+
 proc order_chains {flops lengths} {
     global core_flops first_stages scan_clock
+    set flops [give_ends $flops $lengths]
     set chains {}
     set start 0
     set chain 0

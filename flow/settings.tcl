@@ -33,19 +33,9 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-# Utilization counts every flop at the area of its scan flop, because the
-# flops are swapped after the floorplan.
-set utilization 0.48
-set aspect_ratio 2.0            ;# width over height, core and die
-
-# The core was fixed at RTL freeze from the 48% rule on the netlist of run
-# trial-02, in whole rows and sites. It is never enlarged.
-set frozen_core {3601.34 1800.64}   ;# um
-
-# Die margins are whole sites and rows (44 sites, 4 rows), so the core is
-# not moved when it is snapped. The die is then 2:1 within 0.2%.
-set margin_x 20.24
-set margin_y 10.88
+# Both outlines come from one script: the base, and the compact derivative
+# with the output memories turned into a column at the east edge.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
 
 # Macros by unit and bank
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -64,9 +54,53 @@ set macro_paths {
 
 # Rows from west to east. Port-0 pins face the band: R0 or MY in the north
 # row, MX or R180 in the south row. Neighbours are mirrored so that the
-# control edges of P0/P1 and P2/S share a channel.
-set north_row {P0L MY P1L R0 P2L MY S0 R0 O0 MY}
-set south_row {P0H R180 P1H MX P2H R180 S1 MX O1 R180}
+# control edges of P0/P1 and P2/S share a channel. The column stands at the
+# east edge, its north macro first: port-0 data pins face west, control
+# pins face the opening between the two, and the two are mirror images.
+# The clock channel is named by the south macros on either side of it.
+#
+# Utilization counts every flop at the area of its scan flop, because the
+# flops are swapped after the floorplan. The base core was fixed at RTL
+# freeze from the 48% rule on the netlist of run trial-02, in whole rows
+# and sites, and is never enlarged. The compact core is set by its die-area
+# goal, and its utilization follows from it.
+set arrangements {
+    base {
+        utilization 0.48
+        core {3601.34 1800.64}
+        north {P0L MY P1L R0 P2L MY S0 R0 O0 MY}
+        south {P0H R180 P1H MX P2H R180 S1 MX O1 R180}
+        column {}
+        clock_channel {P2H S1}
+        east_pins band
+    }
+    compact {
+        utilization 0.545
+        core {3377.32 1689.12}
+        north {P0L MY P1L R0 P2L MY S0 R0}
+        south {P0H R180 P1H MX P2H R180 S1 MX}
+        column {O0 MXR90 O1 R270}
+        clock_channel {P2H S1}
+        east_pins opening
+    }
+}
+if {![dict exists $arrangements $outline]} {
+    error "no arrangement for the outline $outline"
+}
+set arrangement [dict get $arrangements $outline]
+set utilization [dict get $arrangement utilization]
+set frozen_core [dict get $arrangement core]      ;# um
+set north_row [dict get $arrangement north]
+set south_row [dict get $arrangement south]
+set macro_column [dict get $arrangement column]
+set clock_channel_macros [dict get $arrangement clock_channel]
+set east_pin_region [dict get $arrangement east_pins]
+set aspect_ratio 2.0            ;# width over height, core and die
+
+# Die margins are whole sites and rows (44 sites, 4 rows), so the core is
+# not moved when it is snapped. The die is then 2:1 within 0.2%.
+set margin_x 20.24
+set margin_y 10.88
 
 set edge_gap 20.0               ;# macro to core edge, room for the port-1 ties
 set back_gap 15.0               ;# port-1 edges back to back
@@ -111,6 +145,11 @@ set met4_offset 13.8
 set met5_width 3.2
 set met5_pitch 54.4
 set met5_offset 27.2
+
+# Vias from the ring straps of a turned macro down to its ring pieces and to
+# the core's met4 straps, each a single cut.
+set ring_via_name M4M5_PR
+set ring_via_pitch 3.2          ;# um along a ring piece
 
 # No met4 strap comes within this distance of the port-0 pin edge of a
 # macro, across the span of its port-0 pins, to leave the pin escapes free.

@@ -1,14 +1,20 @@
 set core [$block getCoreArea]
 
 # BAND
-# The band lies between the macro rows, each with its halo.
+# The band lies between the macro rows, each with its halo. Turned macros
+# stand in the column and don't bound it.
 set north_low [$core yMax]
 set south_high [$core yMin]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set macros {}
+set turned {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
+        if {[$inst getOrient] in {MXR90 R270}} {
+            lappend turned $inst
+            continue
+        }
         set box [$inst getBBox]
         if {[$box yMin] > $middle_y} {
             set north_low [expr {min($north_low, [$box yMin] - [dbu $macro_halo])}]
@@ -82,6 +88,29 @@ foreach {key cell_area} $ranked {
     puts [format "dense cluster d%d in %s at %.1f %.1f um, %.0f um2 of cells" $dense $key \
         [microns $x] [microns $y] [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]]
     incr dense
+}
+
+# COLUMN CHANNEL
+# Part of a turned macro's port-0 pins face the column channel beyond the
+# band. Each arm of the channel gets a cluster halfway along that part.
+set row_east [$core xMin]
+foreach inst $macros {
+    if {$inst ni $turned} {
+        set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
+    }
+}
+foreach inst $turned {
+    lassign [pin_keepout $inst] left bottom right top
+    set x [expr {($row_east + [[$inst getBBox] xMin]) / 2}]
+    if {[[$inst getBBox] yMin] > $middle_y} {
+        set arm north
+        set y [expr {(max($bottom, $north_low) + $top) / 2}]
+    } else {
+        set arm south
+        set y [expr {($bottom + min($top, $south_high)) / 2}]
+    }
+    lappend targets $arm [list $x $y]
+    puts [format "column cluster %s at %.1f %.1f um for the pins of %s" $arm [microns $x] [microns $y] [$inst getName]]
 }
 
 # PIN GROUPS
