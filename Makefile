@@ -115,11 +115,23 @@ SIGNOFF_CORES  ?= 8
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
+EARLY_OUT ?= build/signoff/early
+
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out $(EARLY_OUT)
+
+# The derivative in CI: its flow through placement with the floorplan and
+# scan check, its early checks, and the lock, design and bench checks of its
+# configuration.
+.PHONY: compact-function compact-test
+compact-function: eco-copy
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/compact_function
+
+compact-test: eco-copy
+	$(COMPACT_MAKE) check check-held-damaged early
 
 TEST_STEPS := ci check-damaged check-spares-damaged margins scan-sim scan-sim-broken reset-check reset-check-broken \
-              reset-check-netlist mutant-proofs function early eco-function
+              reset-check-netlist mutant-proofs function early eco-function compact-test compact-function
 
 test: $(TEST_STEPS)
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
@@ -281,13 +293,15 @@ final: gds final-picture clock-picture spare-picture check-trunk check-trunk-dam
 
 # SIGN-OFF
 # The base to GDS, the project's own checks on its routed netlist and the
-# sign-off itself, then the same for the ECO on the base's database.
+# sign-off itself, then the same for the ECO on the base's database and for
+# the compact derivative.
 .PHONY: signoff
 signoff: final check margins
 	$(MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/tcm_decoder
 	$(MAKE) ir-ends ir-ends-damaged
 	$(MAKE) eco-signoff
+	$(MAKE) compact-signoff
 
 # IR DROP FROM THE STRAP ENDS
 # The chip feeds the supply straps at their two ends only. The instance
@@ -392,22 +406,41 @@ COMPACT_CONFIG     := signoff/tcm_decoder_compact.toml
 COMPACT_SIGNOFF    := build/signoff/tcm_decoder_compact
 COMPACT_MAKE       := $(MAKE) OUTLINE=compact LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SYNTH_DIR=$(ECO_DIR)/synth \
                       RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
-                      SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+                      SIGNOFF_CONFIG=$(COMPACT_CONFIG) HANDOFF_DIR=$(COMPACT_DIR)/handoff SIM_DIR=$(COMPACT_DIR)/scan \
+                      DENSITY_DIR=$(COMPACT_DIR)/density EARLY_OUT=build/signoff/compact_early
 
 # Any target of the flow runs on the derivative as compact-TARGET, for
 # example compact-place, compact-check or compact-final.
 compact-%: eco-copy
 	$(COMPACT_MAKE) $*
 
+# The derivative to GDS, the project's own checks on its routed netlist, the
+# ring output timing of release 1.2 and the sign-off itself. The trunk
+# check comes last, because the derivative misses it (see signoff/pending)
+# and the other checks and the sign-off must still run.
+COMPACT_FINAL := gds final-picture clock-picture spare-picture final-timing clock-report clock-summary-damaged
+
+.PHONY: compact-signoff
+compact-signoff: eco-copy
+	$(COMPACT_MAKE) $(COMPACT_FINAL) check check-damaged check-held-damaged margins
+	$(COMPACT_MAKE) scan-sim reset-check-netlist SIM_NETLIST=$(COMPACT_LAYOUT_DIR)/final.v \
+		SIM_CHAIN_REPORT=$(COMPACT_LAYOUT_DIR)/scan_chains.rpt
+	@LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) RING_SDC=$(ECO_FUNC_SDC) RING_TIMING_DIR=$(COMPACT_DIR)/ring_out \
+		LAYOUT_THREADS=3 $(RING_OUT_TIMING)
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --record --out $(COMPACT_SIGNOFF)
+	$(MAKE) ir-ends LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) IR_DIR=$(COMPACT_DIR)/ir IR_POWER=$(COMPACT_SIGNOFF)/power/instances.tsv
+	$(COMPACT_MAKE) check-trunk-damaged check-trunk
+
 # RELEASE
-# The release bars on the base and on the ECO, after make signoff in the
-# same checkout. Both compare their figures with those that the sign-off
-# runs of make signoff recorded in runs/signoff.csv: the command refuses to
-# record in a release run.
+# The release bars on the base, the ECO and the derivative, after make
+# signoff in the same checkout. Each compares its figures with those that
+# the sign-off runs of make signoff recorded in runs/signoff.csv: the
+# command refuses to record in a release run.
 .PHONY: release
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release
 	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release-eco
+	signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release-compact
 
 # RING OUTPUT TIMING
 # The earliest and latest change of ring_out at both ends of the duty cycle

@@ -31,11 +31,22 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # PORTS
 # A port whose net also reaches logic gets a buffer of its own, so that the
-# logic neither drives the outside load nor takes the outside edge.
+# logic neither drives the outside load nor takes the outside edge. So does
+# an output that a gate drives, such as the ring output's test-mode mux.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
         continue
+    }
+    set driver [$net getFirstOutput]
+    if {[$bterm getIoType] eq "OUTPUT" && $driver ne "NULL" && [llength [$net getITerms]] == 1} {
+        set master [[$driver getInst] getMaster]
+        if {![is_repeater $master] && ![is_flop $master] && ![is_scan_flop $master]} {
+            insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+                -buffer_name port_buffer -net_name port_net
+            puts "port [$bterm getName] buffered from [[$driver getInst] getName]"
+            continue
+        }
     }
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]

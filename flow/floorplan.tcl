@@ -169,10 +169,54 @@ if {[llength $macro_column] > 0} {
     if {[microns $column_channel] < $control_min} {
         fail [format "column channel of %.2f um, under %.0f um" [microns $column_channel] $control_min]
     }
+
+    # The met4 pieces of a turned macro's ring run east-west, and their own
+    # met5 straps run on into the column channel, beside the core's met5
+    # straps. Each macro moves away from the core edge, a row at a time,
+    # until both ends of its ring lie in gaps between the core straps.
+    set ring_pieces {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "met4"} {
+                    lappend ring_pieces [list [$box xMin] [$box xMax]] \
+                        [list [expr {$macro_width - [$box xMax]}] [expr {$macro_width - [$box xMin]}]]
+                }
+            }
+        }
+    }
+    set strap_step [dbu [expr {$met5_pitch / 2}]]
+    set strap_start [expr {[$core yMin] + [dbu $met5_offset] - [dbu $met5_width] / 2}]
+    proc ring_clear {y} {
+        upvar 1 ring_pieces pieces strap_step step strap_start start
+        set space [dbu $::ring_strap_space]
+        set width [dbu $::met5_width]
+        foreach piece $pieces {
+            set low [expr {$y + [lindex $piece 0] - $space}]
+            set high [expr {$y + [lindex $piece 1] + $space}]
+            set first [expr {$start + (($low - $start) / $step) * $step}]
+            for {set strap $first} {$strap < $high} {incr strap $step} {
+                if {$strap + $width > $low} {
+                    return 0
+                }
+            }
+        }
+        return 1
+    }
+    set stack_south_y $south_y
+    while {![ring_clear $stack_south_y]} {
+        incr stack_south_y $row_dbu
+    }
     set stack_north_y [expr {[$core yMin] + (([$core dy] - [dbu $edge_gap] - $macro_width) / $row_dbu) * $row_dbu}]
+    while {![ring_clear $stack_north_y]} {
+        incr stack_north_y -$row_dbu
+    }
     lassign $macro_column north_label north_orient south_label south_orient
-    lappend placements $north_label $north_orient $stack_x $stack_north_y $south_label $south_orient $stack_x $south_y
-    set opening_low [expr {$south_y + $macro_width}]
+    lappend placements $north_label $north_orient $stack_x $stack_north_y $south_label $south_orient $stack_x $stack_south_y
+    set opening_low [expr {$stack_south_y + $macro_width}]
     set opening_high $stack_north_y
     puts [format "column: channel %.2f um, opening %.2f um from %.2f to %.2f um" [microns $column_channel] \
         [microns [expr {$opening_high - $opening_low}]] [microns $opening_low] [microns $opening_high]]

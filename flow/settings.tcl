@@ -73,6 +73,7 @@ set arrangements {
         column {}
         clock_channel {P2H S1}
         east_pins band
+        routed_repair 0
     }
     compact {
         utilization 0.545
@@ -82,6 +83,7 @@ set arrangements {
         column {O0 MXR90 O1 R270}
         clock_channel {P2H S1}
         east_pins opening
+        routed_repair 1
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -95,6 +97,7 @@ set south_row [dict get $arrangement south]
 set macro_column [dict get $arrangement column]
 set clock_channel_macros [dict get $arrangement clock_channel]
 set east_pin_region [dict get $arrangement east_pins]
+set routed_repair [dict get $arrangement routed_repair]
 set aspect_ratio 2.0            ;# width over height, core and die
 
 # Die margins are whole sites and rows (44 sites, 4 rows), so the core is
@@ -150,6 +153,7 @@ set met5_offset 27.2
 # the core's met4 straps, each a single cut.
 set ring_via_name M4M5_PR
 set ring_via_pitch 3.2          ;# um along a ring piece
+set ring_strap_space 1.6        ;# um, met5 spacing from a ring strap to a core strap
 
 # No met4 strap comes within this distance of the port-0 pin edge of a
 # macro, across the span of its port-0 pins, to leave the pin escapes free.
@@ -284,7 +288,8 @@ set antenna_margin 30           ;# percent below the antenna ratio limits
 # 0.85 ns where the flow's read 0.52 ns. The last repair on routed wires
 # therefore keeps a 40% margin on slew and load.
 set extracted_repair_margin 40  ;# percent of slew and load limits
-set trunk_reroute_rounds 10
+set routed_hold_margin 0.03     ;# ns, repair on the routed design where the outline asks for it
+set trunk_reroute_rounds 25
 set antenna_buffer sky130_fd_sc_hd__buf_8   ;# takes long wires off macro pins
 
 # FINISH
