@@ -130,11 +130,27 @@ compact-function: eco-copy
 compact-test: eco-copy
 	$(COMPACT_MAKE) check check-held-damaged early
 
-TEST_STEPS := ci check-damaged check-spares-damaged margins scan-sim scan-sim-broken reset-check reset-check-broken \
-              reset-check-netlist mutant-proofs function early eco-function compact-test compact-function
+# The base's steps and those of the patched copy run side by side, each
+# lane one step at a time, after the views and the patched copy are made.
+# The lanes share no build folder.
+BASE_TEST_STEPS    := ci check-damaged check-spares-damaged margins scan-sim scan-sim-broken reset-check \
+                      reset-check-broken reset-check-netlist mutant-proofs function early
+PATCHED_TEST_STEPS := eco-function compact-test compact-function
+TEST_STEPS         := $(BASE_TEST_STEPS) $(PATCHED_TEST_STEPS)
 
-test: $(TEST_STEPS)
+.PHONY: test test-lanes test-base test-patched
+test:
+	$(MAKE) views eco-copy
+	$(MAKE) -j2 --output-sync=recurse test-lanes
 	@echo "$(words $(TEST_STEPS)) passed, 0 failed"
+
+test-lanes: test-base test-patched
+
+test-base:
+	$(MAKE) -j1 $(BASE_TEST_STEPS)
+
+test-patched:
+	$(MAKE) -j1 $(PATCHED_TEST_STEPS)
 
 # CLOCK TREE, ROUTING AND GDS
 # FAST_LIB is the fast corner that the settings name beside SLOW_LIB.
