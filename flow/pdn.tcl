@@ -138,6 +138,37 @@ foreach inst $turned {
     puts "ring straps: [$inst getName] joined to the core grid in the column channel"
 }
 
+# PINS
+# The grid builder adds straps for rails that macros cut short. One that
+# reaches neither side of the core can't be met by the chip's grid, so it
+# stays a strap of the grid and its shape leaves the pin.
+set core [$block getCoreArea]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set kept {}
+    set dropped 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] <= [$core xMin] || [$box xMax] >= [$core xMax]} {
+                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                puts [format "pins: the %s strap at y %.2f um reaches no side of the core" $name [microns [$box yMin]]]
+                incr dropped
+            }
+        }
+    }
+    if {$dropped > 0} {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $kept {
+            odb::dbBox_create $bpin {*}$shape
+        }
+        $bpin setPlacementStatus FIRM
+    }
+}
+
 # CHECKS
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -floorplanning} message]} {
