@@ -183,8 +183,28 @@ drt: grt
 	$(call layout_stage,route,route_detail,$(LAYOUT_DIR)/grt.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/route.rpt)
 	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/route.rpt
 
-finish: drt
-	$(call layout_stage,final,finish,$(LAYOUT_DIR)/route.odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt)
+# ROUTED REPAIR
+# Where the outline asks for it (the compact derivative), the routed design
+# is repaired once more, one mode and corner a session as the sign-off
+# times them: setup and slew in func at ss, then hold in shift and in func
+# at ff. Each step is a stage of its own.
+REPAIR_STEPS := $(if $(filter compact,$(OUTLINE)),route:func:slow:repair_setup repair_setup:shift:fast:repair_shift_hold repair_shift_hold:func:fast:repaired)
+FINISH_INPUT := $(if $(REPAIR_STEPS),repaired,route)
+
+.PHONY: repair
+repair: drt
+	@for step in $(REPAIR_STEPS); do \
+		input=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; output=$${rest#*:}; \
+		tclsh flow/stage.tcl -name $$output -dir $(LAYOUT_DIR) \
+			-in "$(STAGE_INPUTS) $(ROUTE_INPUTS) flow/repair_routed.tcl $(LAYOUT_DIR)/$$input.odb" \
+			-out "$(LAYOUT_DIR)/$$output.odb $(LAYOUT_DIR)/$$output.rpt" -env "LAYOUT_THREADS OUTLINE" \
+			-- env REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=$$output \
+			$(PNR_EXE) -exit flow/repair_routed.tcl || exit 1; \
+		cat $(LAYOUT_DIR)/$$output.rpt; \
+	done
+
+finish: repair
+	$(call layout_stage,final,finish,$(LAYOUT_DIR)/$(FINISH_INPUT).odb $(ROUTE_INPUTS),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt)
 	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/final.rpt
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: finish ;

@@ -1,0 +1,80 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# One mode and one corner a session, as the sign-off times them. A session
+# with both corners gives the ring clock's mux in shift the slow corner's
+# latency at the fast corner too, and the repair there missed a removal
+# check of the ring reset (run trial-14).
+set mode $::env(REPAIR_MODE)
+set corner $::env(REPAIR_CORNER)
+set input $::env(REPAIR_INPUT)
+set output $::env(REPAIR_OUTPUT)
+set sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+set cell_lib [lindex [dict get $corner_views $corner] 0]
+
+# READ
+read_db $layout_dir/$input.odb
+set_thread_count $threads
+read_liberty [file join [file dirname $slow_lib] $cell_lib]
+read_liberty $sram_lib
+set ::clock_tree_built 1
+read_checked_sdc $sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set block [ord::get_db_block]
+
+# PARASITICS
+extract_corners $layout_dir/$output $corner
+read_spef $layout_dir/${output}_$corner.spef
+set before [list [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_check_slack]]
+
+# REPAIR
+# Every placed cell is locked, so that only new and resized cells move.
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+if {$corner eq "slow"} {
+    repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
+    repair_timing -setup -skip_pin_swap
+} else {
+    set_dont_use $hold_blocked_cells
+    repair_timing -hold -hold_margin $routed_hold_margin
+    unset_dont_use $hold_blocked_cells
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $layout_dir/${output}_drc.rpt -verbose 1
+
+# SAVE
+global_connect
+check_supplies
+save_stage $output
+
+# REPORT
+# Slacks on the wires extracted before the repair, and after it.
+extract_corners $layout_dir/$output $corner
+read_spef $layout_dir/${output}_$corner.spef
+set after [list [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_check_slack]]
+set channel [open $layout_dir/$output.rpt w]
+foreach label {before after} figures [list $before $after] {
+    puts $channel [format "%s, %s at %s: setup %.3f ns, hold %.3f ns, slew slack %.3f ns" \
+        $label $mode $corner {*}$figures]
+}
+close $channel
+puts [read [open $layout_dir/$output.rpt]]
