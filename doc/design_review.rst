@@ -216,3 +216,71 @@ before its design work.
        of 60 ns, tighter than the 40% budget.
      - the ECO sign-off's slack check in ``func``
 
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, the compact derivative with the output memories
+turned into a column at the east edge, was reviewed in the same way before
+its design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1. In whole sites and rows the derivative's core is
+       3377.32 x 1689.12 um, so utilization is (2.845 + 0.265) / 5.705 =
+       54.5%. The released floorplan check fails any start figure more than
+       0.5% from 48%, so the derivative fails it by construction, and the
+       plan left open which rule binds.
+     - high
+     - The derivative's outline is set by its die-area goal, and its
+       utilization follows from it. Each outline's arrangement carries its
+       own figure, which the check reads.
+     - the floorplan check on both outlines (``make check``, ``make
+       compact-check``), and ``make compact-check-held-damaged``, which
+       holds the derivative to 48% and must fail on utilization alone
+   * - C2. O0 spans y = 985 to 1668 um and borders the band only up to
+       y = 1252, so 28 of its 70 port-0 data pins face the column channel
+       beside S0. A register beside them lies some 400 um from the nearest
+       grid cluster, and the released spare script, which takes the gap
+       nearest the core's middle for the band, finds only the opening and
+       sets one row of clusters.
+     - medium
+     - The column channel carries those escapes to the band and is sized
+       by their track count. The spare grid spans the band between the
+       macro rows, and each arm of the column channel gets a cluster.
+     - the first routed trial of the derivative (pin access of the turned
+       macros, run trial-13), and the spare reach of the floorplan check
+       on the derivative
+   * - C3. Stitched among rising-edge registers by location, the
+       falling-edge ``ring_out`` register adds no shift cycle, so a chain of
+       n registers shifts in n - 1 cycles and its captured bit is lost. The
+       chain check and the scan shift simulation disagree.
+     - medium
+     - The stitch puts the register between a chain's ``scan_in`` and its
+       first rising-edge flop, and the chain report counts its cycle. The
+       chain check fails a falling-edge register elsewhere in a chain.
+     - the floorplan and scan check and the scan shift simulation on the
+       derivative's routed netlist
+   * - C4. 3377.1 um rounds up to 7342 sites, and the extra width lands in
+       the column channel, which becomes the widest south gap. The released
+       rule puts ``clk`` and the ring pins in the widest south channel, some
+       740 um east of the one that feeds the forward datapath.
+     - low
+     - The arrangement names the clock channel (between P2H and S1), and
+       the column channel carries no south pins.
+     - the pin check of the floorplan check, and the clock report on the
+       derivative
+   * - C5. The plan held the derivative to cell area and hold cells and
+       only reported mean clock arrival, the two skews and power, which the
+       base still carries as missed targets.
+     - medium
+     - The derivative carries every target of releases 1.1 and 1.2, and a
+       miss stands in ``signoff/pending`` with its figure and cause.
+     - ``make compact-clock-report`` and the sustained-workload power of
+       the derivative's sign-off run

@@ -833,6 +833,129 @@ timing script (``make ring-out-timing``) measures, one corner a session:
 
 ``make ring-out-timing-base`` shows the script failing on the base.
 
+Compact derivative
+------------------
+
+Release 1.3 adds ``tcm_decoder_compact``, the design of release 1.2 with its
+ring output change synthesized in, in a smaller 2:1 outline for the
+cost-reduced line card. The base's outline is set by its macros, two rows of
+five, which leave the band between them at about 9% local density. The
+derivative keeps four macros in each row and turns the two output memories
+by 90 degrees into a column at the east edge.
+
+.. code-block:: text
+
+    north  P0L  P1L  P2L  S0  | O0   (MXR90, port-0 data pins face west)
+    band   in_ -> BMU/SMU/CMP -> TBU -> output -> out_ (in the opening)
+    south  P0H  P1H  P2H  S1  | O1   (R270, port-0 data pins face west)
+                       ^ clk, ring_ between P2H and S1
+
+The netlist is synthesized from the patched copy of the sources (``make
+eco-copy``), so the falling-edge ``ring_out`` register, its reset ORed with
+``test_mode`` and its test-mode bypass are ordinary logic. Everything else
+is the base's: ports, clocks, modes, the four scan chains, the clock, grid,
+spare, IR and trunk rules, and the targets of releases 1.1 and 1.2.
+
+Outline
+~~~~~~~
+
+With the base's channels the rows and the column take
+
+    2 x 20.24 (edges) + 4 x 683.1 + 2 x 57.5 (control) + 15.18 (back gap)
+    + 57.5 (column channel) + 416.54 (column) = 3377.1 um
+
+of core width. In whole sites and rows the core is 7342 sites by 621 rows,
+3377.32 x 1689.12 um, and with the base's die margins the die is
+3417.80 x 1710.88 um, or 5.847 mm2. That is 11.9% less than the base's
+6.637 mm2 and inside the derivative's die-area goal of 5.88 mm2. The
+patched netlist, every flop at its scan flop's area, takes 0.266 mm2, so
+utilization at the floorplan is (2.845 + 0.266) / 5.705 = 54.5%. The
+floorplan check holds the derivative to that figure and the base to its
+48%.
+
+- The control channels share the width left over with the column channel,
+  in whole sites: 57.50 um each, and the column channel takes the rest,
+  57.72 um. Snapped this way the column channel is the widest gap of the
+  south side, so the arrangement names the clock channel (between P2H and
+  S1) rather than taking the widest one. The column channel carries no
+  south pins.
+- The band between the macro rows is 1262.08 - 449.18 = 812.9 um high,
+  802.9 um inside the halos.
+- The ring straps of the turned macros run beside the core's met5 straps
+  in the column channel (see below), so each macro moves away from its
+  core edge a row at a time until both ends of its ring lie in gaps
+  between the core straps, with the met5 spacing of 1.6 um. O1 then
+  stands 5 rows above the south row's line (y = 46.24 um) and O0 6 rows
+  below its highest place (y = 979.20 um). The first routed trial, with
+  both at the edge gap, left two spacing faults and a short between the
+  ring straps and the core straps there (run trial-13).
+- The opening between the two macros is 979.20 - 729.34 = 249.86 um high
+  and carries the ``out_`` pins, both macros' port-0 control pins and the
+  output unit's path to the pins.
+- The macros are 683.1 um long on their side, so each borders the band
+  for only part of its west face. 23 of the 70 port-0 data and address
+  pins of O0 and 24 of O1 face the column channel beyond the band, up to
+  250 um from its edge (O0's highest at y = 1509.1 um, O1's lowest at
+  199.4 um). Their escapes run along the channel to the band: 47 wires
+  against 125 met2 and 62 met4 tracks in its 57.72 um, less the met4
+  straps, which keep 20 um clear of the pins as in front of every macro.
+- Pins keep their sides and the base's order within each group: ``in_``
+  west in the band, ``out_`` east in the opening, clock, ring, reset and
+  test south in the two control channels.
+
+Grid of the turned macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Turned by 90 degrees, a macro's ring has its met4 pieces running east-west
+at its north and south ends, parallel to the core's met5 straps, which
+then cross none of them. The grid builder stops the core straps at the
+turned macros' halos. Each of the four met4 pieces of a turned macro
+(ground outermost, power 3.4 um inside it, at each end) therefore gets a
+met5 strap of its own width (1.74 um), with single-cut vias every 3.2 um
+down to the piece. The strap runs west into the column channel, where a
+via joins it to each core met4 strap of its net that it crosses. The
+grid builder works with the turned macros off the supply nets, so that it
+does not take them for cut-off parts of the grid, and they join their nets
+before the grid check.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+- The spare grid spans the band between the macro rows, as in the base,
+  and each arm of the column channel gets a cluster of its own halfway
+  along the data pins that face it, which keeps the registers there within
+  the 250 um reach.
+- The falling-edge ``ring_out`` register heads the chain whose first flop
+  is nearest, between its ``scan_in`` and its first rising-edge flop, as
+  in the ECO. The chain report counts it, and the chain check fails a
+  falling-edge register anywhere else in a chain.
+- The chains are cut by x, and in the compact placement the westmost
+  slice holds only traceback and input registers, none of them reset. A
+  slice without a reset flop of ``clk`` to end on trades its flop nearest
+  in x for the nearest such flop of its neighbour.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+- The derivative's band holds the same logic in about 17% less area than
+  the base's, and at the foot of the clock channel the clock roots, the ring
+  clock's leaves, the gated branches and the SRAM tree's hub crowd into
+  about 400 x 90 um. There the router tapers a few trunk wires to the
+  least width beside their vias, where two trunk nets take the two ends
+  of one met5 track. Routing the tapered nets again, alone, with their
+  neighbours' signal wires, or one at a time, tapers others, so the
+  trunk rule is missed by a few pieces (run trial-13, and
+  ``signoff/pending``).
+- The trunk repair routes clock nets again after the last repair on
+  routed wires. In the derivative that left a shift path and the ring
+  reset's removal short of hold and five slews over the limit, so its
+  finish stage repairs slew and hold once more on extracted wires, with
+  every placed cell locked, and routes the touched nets again. The base
+  leaves that step out, and its layout is that of release 1.2.
+- ``ring_out`` is driven by the synthesized test-mode mux, so the clock
+  tree stage gives an output that a gate drives a port buffer of its own,
+  as it does for a port whose net also reaches logic.
+
 Sign-off
 --------
 
