@@ -41,6 +41,44 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# FAR CLOCK SINKS
+# A register alone on a leaf of the tree, far from the leaf's buffer, gets a
+# slow clock edge. The synthesized ring_out register sat by its port, 718 um
+# below its leaf buffer, at 151 ps of clock slew at tt (run trial-14). Such
+# a register moves next to its buffer, and the repair below then buffers
+# its data nets where they grow too long.
+if {$corner eq "slow"} {
+    set reach [dbu $clock_sink_reach]
+    foreach inst $locked {
+        if {[is_spare $inst] || (![is_flop [$inst getMaster]] && ![is_scan_flop [$inst getMaster]])} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            set clock_pin [$inst findITerm CLK_N]
+        }
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set buffer [[$net getFirstOutput] getInst]
+        if {abs([[$inst getBBox] xCenter] - [[$buffer getBBox] xCenter]) +
+            abs([[$inst getBBox] yCenter] - [[$buffer getBBox] yCenter]) <= $reach} {
+            continue
+        }
+        puts "far clock sink: [$inst getName] moves next to [$buffer getName]"
+        foreach iterm [$inst getITerms] {
+            set moved_net [$iterm getNet]
+            if {$moved_net ne "NULL" && ![$moved_net isSpecial] && [$moved_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$moved_net getWire]
+            }
+        }
+        $inst setPlacementStatus PLACED
+        $inst setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
+    }
+}
+
 if {$corner eq "slow"} {
     repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
     repair_timing -setup -skip_pin_swap
@@ -52,7 +90,9 @@ if {$corner eq "slow"} {
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"

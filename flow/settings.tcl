@@ -293,6 +293,7 @@ set antenna_margin 30           ;# percent below the antenna ratio limits
 # therefore keeps a 40% margin on slew and load.
 set extracted_repair_margin 40  ;# percent of slew and load limits
 set routed_hold_margin 0.03     ;# ns, repair on the routed design where the outline asks for it
+set clock_sink_reach 200.0      ;# um, register alone on a leaf to its buffer, in that repair
 set trunk_reroute_rounds 10
 set antenna_buffer sky130_fd_sc_hd__buf_8   ;# takes long wires off macro pins
 
