@@ -186,9 +186,11 @@ drt: grt
 # ROUTED REPAIR
 # Where the outline asks for it (the compact derivative), the routed design
 # is repaired once more, one mode and corner a session as the sign-off
-# times them: setup and slew in func at ss, then hold in shift and in func
-# at ff. Each step is a stage of its own.
-REPAIR_STEPS := $(if $(filter compact,$(OUTLINE)),route:func:slow:repair_setup repair_setup:shift:fast:repair_shift_hold repair_shift_hold:func:fast:repaired)
+# times them: setup and slew in func and in shift at ss, then hold in shift
+# and in func at ff. Each step is a stage of its own. The shift step sees
+# the slew of the scan_en tree, which func holds constant.
+REPAIR_STEPS := $(if $(filter compact,$(OUTLINE)),route:func:slow:repair_setup repair_setup:shift:slow:repair_shift_setup \
+                repair_shift_setup:shift:fast:repair_shift_hold repair_shift_hold:func:fast:repaired)
 FINISH_INPUT := $(if $(REPAIR_STEPS),repaired,route)
 
 .PHONY: repair
