@@ -46,8 +46,9 @@ global_route -start_incremental
 # A register alone on a leaf of the tree, far from the leaf's buffer, gets a
 # slow clock edge. The synthesized ring_out register sat by its port, 718 um
 # below its leaf buffer, at 151 ps of clock slew at tt (run trial-14). Such
-# a register moves next to its buffer, and the repair below then buffers
-# its data nets where they grow too long.
+# a register moves halfway toward its buffer, and the repair below then
+# buffers its data nets where they grow too long. Moved right next to the
+# buffer, the ring_out register lost 0.3 ns of setup from scan_in in shift.
 if {$corner eq "slow"} {
     set reach [dbu $clock_sink_reach]
     foreach inst $locked {
@@ -63,11 +64,16 @@ if {$corner eq "slow"} {
             continue
         }
         set buffer [[$net getFirstOutput] getInst]
-        if {abs([[$inst getBBox] xCenter] - [[$buffer getBBox] xCenter]) +
-            abs([[$inst getBBox] yCenter] - [[$buffer getBBox] yCenter]) <= $reach} {
+        set dx [expr {[[$inst getBBox] xCenter] - [[$buffer getBBox] xCenter]}]
+        set dy [expr {[[$inst getBBox] yCenter] - [[$buffer getBBox] yCenter]}]
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$distance <= $reach} {
             continue
         }
-        puts "far clock sink: [$inst getName] moves next to [$buffer getName]"
+        set x [expr {[[$buffer getBBox] xCenter] + $dx / 2}]
+        set y [expr {[[$buffer getBBox] yCenter] + $dy / 2}]
+        puts [format "far clock sink: %s moves %.0f um toward %s" [$inst getName] \
+            [microns [expr {$distance / 2}]] [$buffer getName]]
         foreach iterm [$inst getITerms] {
             set moved_net [$iterm getNet]
             if {$moved_net ne "NULL" && ![$moved_net isSpecial] && [$moved_net getWire] ne "NULL"} {
@@ -75,7 +81,7 @@ if {$corner eq "slow"} {
             }
         }
         $inst setPlacementStatus PLACED
-        $inst setLocation [[$buffer getBBox] xMax] [[$buffer getBBox] yMin]
+        $inst setLocation $x $y
     }
 }
 
