@@ -949,9 +949,23 @@ Routing and repair
 - The trunk repair routes clock nets again after the last repair on
   routed wires. In the derivative that left a shift path and the ring
   reset's removal short of hold and five slews over the limit, so its
-  finish stage repairs slew and hold once more on extracted wires, with
-  every placed cell locked, and routes the touched nets again. The base
-  leaves that step out, and its layout is that of release 1.2.
+  routed design is repaired once more (``make repair``), one mode and
+  corner a session as the sign-off times them: setup and slew in
+  ``func`` and in ``shift`` at ss, then hold in ``shift`` and in ``func``
+  at ff, each on
+  its own extraction with every placed cell locked. A session with both
+  corners had given the ring clock's mux the slow corner's latency at the
+  fast corner too and missed the removal check. The base's arrangement
+  has no repair steps, and its layout is that of release 1.2.
+- The setup step in ``func`` also moves a register that is the only load
+  of its clock leaf and more than 200 um from the leaf's buffer halfway
+  toward that buffer. Placement had put the synthesized ``ring_out``
+  register by its port, 718 um below its leaf buffer, which gave it
+  151 ps of clock slew at tt against the 150 ps limit. Moved right next to
+  the buffer it lost 0.3 ns of setup from ``scan_in`` in ``shift``, and the
+  ``scan_en`` nets of the moved registers grew to 1.0 ns of slew, which
+  only the ``shift`` step sees, since ``func`` holds ``scan_en`` at 0 (run
+  trial-14).
 - ``ring_out`` is driven by the synthesized test-mode mux, so the clock
   tree stage gives an output that a gate drives a port buffer of its own,
   as it does for a port whose net also reaches logic.

@@ -63,10 +63,12 @@ on that finished design found four faults, none of them at the column:
   has none, and its database is unchanged.
 - The hold and removal misses and the slews came after the trunk repair,
   which routes clock nets again after the last repair on routed wires
-  (hold was +0.144 ns at global route). The finish stage of the compact
-  outline now repairs slew and hold on extracted wires, with every placed
-  cell locked, and routes the touched nets again. The base's arrangement
-  leaves that step out.
+  (hold was +0.144 ns at global route). For trial 13c the finish stage
+  of the compact outline repaired slew and hold on extracted wires, with
+  every placed cell locked, and routed the touched nets again. The base's
+  arrangement leaves that step out. In trial-14 the repair moved into
+  stages of its own, one mode and corner a session (run record of
+  trial-14).
 
 After both changes the same check passed, with setup +0.550 ns and hold
 +0.049 ns:
