@@ -908,15 +908,18 @@ Grid of the turned macros
 
 Turned by 90 degrees, a macro's ring has its met4 pieces running east-west
 at its north and south ends, parallel to the core's met5 straps, which
-then cross none of them. The grid builder stops the core straps at the
-turned macros' halos. Each of the four met4 pieces of a turned macro
+then cross none of them. Each of the four met4 pieces of a turned macro
 (ground outermost, power 3.4 um inside it, at each end) therefore gets a
 met5 strap of its own width (1.74 um), with single-cut vias every 3.2 um
 down to the piece. The strap runs west into the column channel, where a
-via joins it to each core met4 strap of its net that it crosses. The
-grid builder works with the turned macros off the supply nets, so that it
-does not take them for cut-off parts of the grid, and they join their nets
-before the grid check.
+via joins it to each core met4 strap of its net that it crosses. The grid
+builder works with the turned macros off the supply nets, so that it does
+not take them for cut-off parts of the grid, and they join their nets
+before the grid check. The core's met5 straps then run on across the
+column, beside the ring straps, which is why the macros stand where both
+ends of each ring lie between two core straps. A grid of the builder's
+own for the turned macros stopped the core straps at their halos and laid
+only one of the four straps.
 
 Spares and scan
 ~~~~~~~~~~~~~~~

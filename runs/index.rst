@@ -180,6 +180,40 @@ area is standard-cell area without the SRAMs.
      - 0
      - 30,618
      - 306,544
+   * - trial-13, compact
+     - 4c1ae89 (working checkout)
+     - first routed trials of the derivative: ring straps against the core
+       straps, then pin access, supply, routed repair and trunk repair
+       rounds; sign-off's slack and electrical checks passed on 13c
+     - +0.550
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 32,381
+     - not measured
+   * - trial-14, base and ECO
+     - 7545da2
+     - base and ECO of release 1.2 rebuilt, final DEFs byte-identical,
+       full sign-offs and release runs, SIGNOFF PASS on both
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,544
+   * - trial-14, compact
+     - 745436e
+     - the compact derivative: layout, routed repair, own checks, full
+       sign-off (SIGNOFF PASS) and release run; trunk check missed
+     - +0.032
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 32,739
+     - 317,269
 
 Records
 -------
@@ -203,8 +237,14 @@ Records
   base.
 - ``trial-12-release.rst``: the sign-off and the release runs of release
   1.2, base and ECO.
+- ``trial-13-compact-route.rst``: the first routed trials of the compact
+  derivative, before any timing work.
+- ``trial-14-release.rst``: the sign-off and the release runs of release
+  1.3, the base and the ECO rebuilt and the compact derivative.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-12,
-for ``tcm_decoder`` (the base) and ``tcm_decoder-eco``. Those of trial-09
+``signoff.csv`` holds the figures that the sign-off recorded in trial-14,
+for ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
+``tcm_decoder_compact``. The base's and the ECO's equal those of
+trial-12. Those of trial-09
 are in its history at commit 2f96346, and those of trial-05 and trial-06 at
 commit f5925e1.

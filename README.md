@@ -8,12 +8,66 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of release 1.2 with the spare clusters highlighted and named, run trial-12](runs/trial-12-spares.png)
+![Routed layout of the compact derivative of release 1.3 with its macros and spare clusters named, run trial-14](runs/trial-14-compact.png)
+
+## Release 1.3
+
+Release 1.3 adds `tcm_decoder_compact`, a derivative for the cost-reduced
+line card: the design of release 1.2 with its ring output change
+synthesized in, in a 2:1 outline of 3417.80 x 1710.88 um (5.847 mm2, 11.9%
+less than the base), with two rows of four SRAMs and the two output
+memories turned by 90 degrees into a column at the east edge. Its netlist
+comes from the patched copy of the sources (`make eco-copy`), its layout
+from the base's scripts with the compact arrangement (`OUTLINE=compact`),
+and its configuration is `signoff/tcm_decoder_compact.toml`. The base and
+the ECO of release 1.2 stay on main and build byte for byte as before.
+
+In run trial-14, `make signoff` at 7545da2 rebuilt the base and the ECO,
+whose final DEFs are byte-identical to release 1.2's, and gave **SIGNOFF
+PASS** on both, and `make release` in the same checkout passed both
+against the record. `make compact-signoff` at 745436e gave **SIGNOFF
+PASS** on the derivative, with 29 checks, and ended on its trunk check,
+which fails as listed below; its release run in the same checkout then
+passed with 30 checks, against the record of all 16 figures. `make compact-handoff`
+wrote its hand-off views and read the abstract back against its pins. The
+commits after 7545da2 change only the derivative's flow: with the base's
+arrangement they leave the base's and the ECO's routed DEFs unchanged,
+which was checked by building both again at 307daee and b40ed44. The
+derivative meets its timing with less to spare than the base (+0.032 ns
+of setup at ss, from `out_ready` into the output registers).
+
+| figure | base 1.2 (trial-12) | ECO 1.2 (trial-12) | compact 1.3 (trial-14) | target |
+|---|---|---|---|---|
+| die | 3641.82 x 1822.40 um | same | 3417.80 x 1710.88 um | at most 5,880,000 um2 for the derivative |
+| utilization at the floorplan | 47.89% | same | 54.53% | 48% and 54.5% |
+| clk mean arrival at ss | 3.222 ns | 3.224 ns | 2.879 ns | at most 3.2 ns |
+| register skew at ss | 0.282 ns | 0.282 ns | 1.200 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.180 ns | 0.761 ns | at most 0.10 ns, missed |
+| hold cells | 468 | 468 | 910 | at most 1,000 |
+| cell area | 306,544 um2 | 306,544 um2 | 317,269 um2 | at most 310,703 um2 (derivative 310,759), missed by the derivative |
+| power, sustained workload | 102.11 mW | 102.11 mW | 102.8 mW | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.324 ns | +0.323 ns | +0.032 ns | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.092 ns | +0.121 ns | met |
+| static IR drop fed from the strap ends | 0.314% | 0.314% | 0.310% (5.578 and 5.448 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100% | 99.407%, 28 pieces short | 100%, missed by the derivative |
+| spares, share of placed cells | 1.81% | 1.69% of the routed cells | 1.80% at placement | 1 to 2% |
+| worst register to a spare register | 217.1 um | 217.1 um | 198.3 um | at most 250 um |
+| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 46.710 ns | 46.631 ns | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | rising-edge launch | 0.399 ns of slack | 1.790 ns of slack | within the 40 ns budget |
+
+The derivative's misses stand in `signoff/pending` with their figures and
+causes: the register and port-register skew (a late branch of the core
+clock to the ring unit's error counters at the crowded foot of the clock
+channel), the cell area (the hold cells for that skew and the repair
+buffers of the longer paths to the column), the power, and the trunk rule
+(the router tapers trunk wires beside their vias there, and no repair round
+converged, run record of trial-13). The plan derives the outline in its
+section "Compact derivative", and the integration notes give its pins,
+macros, supply, clocks and spare clusters.
 
 ## Release 1.2
 
-This is release 1.2 of the block, which chip integration takes over. It has
-two parts, both at commit 65a1450. The base is release 1.1 with 43 clusters
+Release 1.2 has two parts, both at commit 65a1450. The base is release 1.1 with 43 clusters
 of spare cells in its base layers. The ECO is a metal-only change on the
 base's routed database that launches `ring_out` from the falling edge of
 `ring_clk`, with its RTL, bench and constraint changes as patches in
@@ -138,9 +192,14 @@ constraint margins, simulates scan shift through every chain and the reset
 state in four-state logic, proves the three surviving mutants equal at their
 units, runs the sign-off's function checks (lock, design, bench, coverage,
 mutants) and its early checks on the placed design, and the lock, design and
-bench checks of the ECO on its patched copy. Each check that the project
-writes is also run once on a damaged input, which must fail. It took 16
-minutes in a clean clone.
+bench checks of the ECO on its patched copy. Beside these, in a second lane,
+it runs the derivative's flow through placement with its floorplan, spare
+and scan check (also held to the base's 48%, which must fail), the
+sign-off's early checks on its placed design, and the lock, design and bench
+checks of its configuration. Each check that the project writes is also run
+once on a damaged input, which must fail. It took 17 and 20 minutes in two
+clean clones with an empty HOME, at ecbaa10 and 745436e, each beside
+sign-off runs on the same machine.
 
     make signoff
 
@@ -155,11 +214,22 @@ and `make ring-out-timing` on the changed database, and the sign-off of
 `signoff/tcm_decoder_eco.toml`. It took just under two hours on 12 cores in
 run trial-12, of which the two sign-off runs took 47 and 53 minutes.
 
+It then builds the derivative (`make compact-signoff`): its layout, the
+same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
+trunk check last, which the derivative misses.
+
     make release
 
-runs the release bars on both configurations after `make signoff`, whose
-two sign-off runs record their figures in `runs/signoff.csv`; each release
-run compares its figures with that record.
+runs the release bars on the three configurations after `make signoff`,
+whose sign-off runs record their figures in `runs/signoff.csv`; each
+release run compares its figures with that record.
+
+    make compact-TARGET
+
+runs any target of the flow on the derivative, in `build/compact` (for
+example `compact-place`, `compact-check`, `compact-clock-report` or
+`compact-handoff`, which writes its hand-off views to
+`build/compact/handoff`).
 
     make eco-handoff
 
