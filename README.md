@@ -197,9 +197,9 @@ it runs the derivative's flow through placement with its floorplan, spare
 and scan check (also held to the base's 48%, which must fail), the
 sign-off's early checks on its placed design, and the lock, design and bench
 checks of its configuration. Each check that the project writes is also run
-once on a damaged input, which must fail. It took 17 and 20 minutes in two
-clean clones with an empty HOME, at ecbaa10 and 745436e, each beside
-sign-off runs on the same machine.
+once on a damaged input, which must fail. In clean clones with an empty
+HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
+20 minutes at ecbaa10 and 745436e beside sign-off runs.
 
     make signoff
 
