@@ -14,6 +14,7 @@
 
 #   TRUNK_ROUTING_TCL  hook that holds the clock trunk nets to met4 and met5
 #   TREE_OPTIONS_TCL   hook with the tree builder's own options
+#   ROUTED_HOLD_TCL    hook with the options of hold repair on routed wires
 
 # PROVIDED TARGETS
 #   views, synth, equiv-synth, equiv, mutant-proofs
@@ -36,6 +37,11 @@ export TRUNK_ROUTING_TCL
 # buffers is its own, so the clock tree stage takes it from a hook.
 TREE_OPTIONS_TCL ?= tools/tree_options.tcl
 export TREE_OPTIONS_TCL
+
+# The option that keeps hold repair on routed wires to the ends that miss
+# the margin is the tool's own, so the routed repair takes it from a hook.
+ROUTED_HOLD_TCL ?= tools/hold_options.tcl
+export ROUTED_HOLD_TCL
 
 # KIT
 PDK_ROOT  ?= /opt/pdk
