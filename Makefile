@@ -186,22 +186,26 @@ drt: grt
 # ROUTED REPAIR
 # Where the outline asks for it (the compact derivative), the routed design
 # is repaired once more, one mode and corner a session as the sign-off
-# times them: setup and slew in func and in shift at ss, then hold in shift
-# and in func at ff. Each step is a stage of its own. The shift step sees
-# the slew of the scan_en tree, which func holds constant.
-REPAIR_STEPS := $(if $(filter compact,$(OUTLINE)),route:func:slow:repair_setup repair_setup:shift:slow:repair_shift_setup \
-                repair_shift_setup:shift:fast:repair_shift_hold repair_shift_hold:func:fast:repaired)
+# times them. Each step is a stage of its own, INPUT:ACTION:MODE:CORNER:OUTPUT.
+# First the clock tree's cells are sized for balance in shift at ss, where
+# every register is on clk. Then come setup and slew in func and in shift
+# at ss, and hold in shift and in func at ff. The shift step sees the slew
+# of the scan_en tree, which func holds constant.
+REPAIR_STEPS := $(if $(filter compact,$(OUTLINE)),route:balance:shift:slow:balanced \
+                balanced:repair:func:slow:repair_setup repair_setup:repair:shift:slow:repair_shift_setup \
+                repair_shift_setup:repair:shift:fast:repair_shift_hold repair_shift_hold:repair:func:fast:repaired)
 FINISH_INPUT := $(if $(REPAIR_STEPS),repaired,route)
 
 .PHONY: repair
 repair: drt
 	@for step in $(REPAIR_STEPS); do \
-		input=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; output=$${rest#*:}; \
+		input=$${step%%:*}; rest=$${step#*:}; action=$${rest%%:*}; rest=$${rest#*:}; \
+		mode=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; output=$${rest#*:}; \
 		tclsh flow/stage.tcl -name $$output -dir $(LAYOUT_DIR) \
-			-in "$(STAGE_INPUTS) $(ROUTE_INPUTS) flow/repair_routed.tcl $(LAYOUT_DIR)/$$input.odb" \
+			-in "$(STAGE_INPUTS) $(ROUTE_INPUTS) flow/repair_routed.tcl flow/clock_balance.tcl $(ROUTED_HOLD_TCL) $(LAYOUT_DIR)/$$input.odb" \
 			-out "$(LAYOUT_DIR)/$$output.odb $(LAYOUT_DIR)/$$output.rpt" -env "LAYOUT_THREADS OUTLINE" \
-			-- env REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=$$output \
-			$(PNR_EXE) -exit flow/repair_routed.tcl || exit 1; \
+			-- env REPAIR_ACTION=$$action REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input \
+			REPAIR_OUTPUT=$$output $(PNR_EXE) -exit flow/repair_routed.tcl || exit 1; \
 		cat $(LAYOUT_DIR)/$$output.rpt; \
 	done
 

@@ -5,6 +5,7 @@ source flow/common.tcl
 # with both corners gives the ring clock's mux in shift the slow corner's
 # latency at the fast corner too, and the repair there missed a removal
 # check of the ring reset (run trial-14).
+set action $::env(REPAIR_ACTION)
 set mode $::env(REPAIR_MODE)
 set corner $::env(REPAIR_CORNER)
 set input $::env(REPAIR_INPUT)
@@ -42,6 +43,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK BALANCE
+# The balance step sizes the clock tree's own cells (flow/clock_balance.tcl)
+# and repairs nothing else. A resized cell is placed again and its nets are
+# routed again.
+if {$action eq "balance"} {
+    source flow/clock_balance.tcl
+    foreach inst [balance_clock [lindex $clock_ports 0]] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        $inst setPlacementStatus PLACED
+    }
+} elseif {$action ne "repair"} {
+    fail "no routed step $action"
+}
+
 # FAR CLOCK SINKS
 # A register alone on a leaf of the tree, far from the leaf's buffer, gets a
 # slow clock edge. The synthesized ring_out register sat by its port, 718 um
@@ -49,7 +69,7 @@ global_route -start_incremental
 # a register moves halfway toward its buffer, and the repair below then
 # buffers its data nets where they grow too long. Moved right next to the
 # buffer, the ring_out register lost 0.3 ns of setup from scan_in in shift.
-if {$corner eq "slow"} {
+if {$action eq "repair" && $corner eq "slow"} {
     set reach [dbu $clock_sink_reach]
     foreach inst $locked {
         if {[is_spare $inst] || (![is_flop [$inst getMaster]] && ![is_scan_flop [$inst getMaster]])} {
@@ -85,12 +105,20 @@ if {$corner eq "slow"} {
     }
 }
 
-if {$corner eq "slow"} {
+# REPAIR
+# On the extracted wires of the corner that the sign-off times, hold is
+# padded only at the ends that miss the margin. A router whose repair keeps
+# slack in hand at ends that meet it is told otherwise by a hook.
+set routed_hold_options {}
+if {[info exists ::env(ROUTED_HOLD_TCL)]} {
+    source $::env(ROUTED_HOLD_TCL)
+}
+if {$action eq "repair" && $corner eq "slow"} {
     repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
     repair_timing -setup -skip_pin_swap
-} else {
+} elseif {$action eq "repair"} {
     set_dont_use $hold_blocked_cells
-    repair_timing -hold -hold_margin $routed_hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
     unset_dont_use $hold_blocked_cells
 }
 set_placement_padding -masters $padded_masters -left 1 -right 1
@@ -121,6 +149,9 @@ set channel [open $layout_dir/$output.rpt w]
 foreach label {before after} figures [list $before $after] {
     puts $channel [format "%s, %s at %s: setup %.3f ns, hold %.3f ns, slew slack %.3f ns" \
         $label $mode $corner {*}$figures]
+}
+if {$action eq "balance"} {
+    puts $channel $balance_summary
 }
 close $channel
 puts [read [open $layout_dir/$output.rpt]]

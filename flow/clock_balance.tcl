@@ -1,0 +1,270 @@
+set trunk_procs_only 1
+source flow/check_trunk.tcl
+
+# SETTINGS
+# Each family runs from the weakest cell to the strongest. The clock delay
+# cells have the clock buffers' pins, so a buffer above early registers can
+# take one in place.
+set balance_families {
+    {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+    {sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_8}
+}
+set balance_band 0.05           ;# ns either side of the mean, free
+set balance_ends 300            ;# registers at each end whose cells are tried
+set balance_candidates 24       ;# cells at each end of each group a round
+set balance_rounds 80
+set balance_leaf_slew $clock_max_slew
+set balance_trunk_slew [expr {0.85 * $clock_max_transition}]
+
+# LATENCIES
+# Midway between the early and late arrival, as the clock report counts.
+proc balance_latencies {pins} {
+    set latencies {}
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} {
+            fail "[get_full_name $pin] has no clock arrival"
+        }
+        lappend latencies [expr {($late + $early) / 2}]
+    }
+    return $latencies
+}
+
+# Skew, squared excess beyond the band, and mean of one group
+proc balance_group_figures {latencies indices} {
+    set values [lmap index $indices {lindex $latencies $index}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set excess 0.0
+    foreach value $values {
+        set beyond [expr {abs($value - $mean) - $::balance_band}]
+        if {$beyond > 0} {
+            set excess [expr {$excess + $beyond * $beyond}]
+        }
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    return [list $skew $excess $mean]
+}
+
+# Worst skew, summed excess, mean of the first group
+proc balance_figures {latencies groups} {
+    set skew 0.0
+    set excess 0.0
+    set mean {}
+    foreach indices $groups {
+        lassign [balance_group_figures $latencies $indices] group_skew group_excess group_mean
+        set skew [expr {max($skew, $group_skew)}]
+        set excess [expr {$excess + $group_excess}]
+        if {$mean eq ""} {
+            set mean $group_mean
+        }
+    }
+    return [list $skew $excess $mean]
+}
+
+proc balance_family {master} {
+    foreach family $::balance_families {
+        if {$master in $family} {
+            return $family
+        }
+    }
+    return {}
+}
+
+# The clock mux has both clocks on its inputs, and only one leads up to a
+# given port.
+proc leads_to_port {net port {depth 0}} {
+    if {[info exists ::leads_to_port_memo($net,$port)]} {
+        return $::leads_to_port_memo($net,$port)
+    }
+    set ::leads_to_port_memo($net,$port) [net_leads_to_port $net $port $depth]
+    return $::leads_to_port_memo($net,$port)
+}
+
+proc net_leads_to_port {net port depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $depth > 64} {
+        return 0
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [passes_clock $iterm] && [$iterm getNet] ne "NULL"
+                && [leads_to_port [$iterm getNet] $port [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc sta_name {inst} {
+    return [string map {[ \\[ ] \\]} [$inst getName]]
+}
+
+# Worst slew at the cell's loads, and whether it drives a register
+proc balance_load_slew {inst} {
+    set worst 0.0
+    set leaf 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {![passes_clock $load]} {
+                set leaf 1
+            }
+            set pin [get_pins "[sta_name [$load getInst]]/[[$load getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return [list $worst $leaf]
+}
+
+proc swap_master {inst master} {
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [sta_name $inst]] $master
+    $inst setDoNotTouch $touch
+}
+
+# One change a round: of the cells above the registers at either end and
+# the sizes toward the mean, the one that most lowers the excess, without
+# raising the skew or breaking a slew limit.
+proc balance_clock {clock} {
+    set block [ord::get_db_block]
+    set pins {}
+    set chains {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        set chain {}
+        set net [[$block findITerm [get_full_name $pin]] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [balance_family [[[$driver getInst] getMaster] getName]] eq ""} {
+                break
+            }
+            set inst [$driver getInst]
+            lappend chain $inst
+            set net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [passes_clock $iterm] && [$iterm getNet] ne "NULL"
+                        && [leads_to_port [$iterm getNet] $clock]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        lappend pins $pin
+        lappend chains $chain
+    }
+    if {[llength $pins] == 0} {
+        fail "clock $clock reaches no register"
+    }
+    # In shift every register is on the clock. In func the registers behind
+    # the clock mux are on the ring clock, and the others keep the latency
+    # that they have in shift. Both groups are held round their own mean.
+    set all {}
+    set direct {}
+    foreach chain $chains {
+        set index [llength $all]
+        lappend all $index
+        if {![llength [lsearch -all -inline -regexp [lmap inst $chain {[$inst getMaster] getName}] {__mux2_}]]} {
+            lappend direct $index
+        }
+    }
+    set groups [list $all]
+    if {[llength $direct] > 0 && [llength $direct] < [llength $all]} {
+        lappend groups $direct
+    }
+    set latencies [balance_latencies $pins]
+    lassign [balance_figures $latencies $groups] skew excess mean
+    set start [list $skew $mean]
+    puts [format "balance %s: %d registers, skew %.3f ns, excess %.3f, mean %.3f ns" \
+        $clock [llength $pins] $skew $excess $mean]
+    set changed {}
+    set trials 0
+    for {set round 0} {$round < $::balance_rounds} {incr round} {
+        set best {}
+        foreach end {late early} {
+            # The cells above the registers at this end of each group.
+            set candidates {}
+            foreach indices $groups {
+                set values [lmap index $indices {lindex $latencies $index}]
+                set order [lmap position [lsort -real -indices $values] {lindex $indices $position}]
+                set ends [expr {$end eq "late" ? [lreverse [lrange $order end-[expr {$::balance_ends - 1}] end]]
+                                              : [lrange $order 0 [expr {$::balance_ends - 1}]]}]
+                set found 0
+                foreach index $ends {
+                    foreach inst [lindex $chains $index] {
+                        if {$inst ni $candidates} {
+                            lappend candidates $inst
+                            incr found
+                        }
+                    }
+                    if {$found >= $::balance_candidates} {
+                        break
+                    }
+                }
+            }
+            foreach inst $candidates {
+                set master [[$inst getMaster] getName]
+                set family [balance_family $master]
+                set here [lsearch -exact $family $master]
+                set options [expr {$end eq "late" ? [lrange $family [expr {$here + 1}] end]
+                                                  : [lreverse [lrange $family 0 [expr {$here - 1}]]]}]
+                foreach option $options {
+                    incr trials
+                    swap_master $inst $option
+                    lassign [balance_load_slew $inst] slew leaf
+                    if {$slew > ($leaf ? $::balance_leaf_slew : $::balance_trunk_slew)} {
+                        continue
+                    }
+                    set trial [balance_latencies $pins]
+                    lassign [balance_figures $trial $groups] trial_skew trial_excess trial_mean
+                    if {$trial_excess < 0.999 * $excess && $trial_skew < $skew + 0.01
+                            && ($best eq "" || $trial_excess < [lindex $best 3])} {
+                        set best [list $inst $master $option $trial_excess $trial_skew $trial_mean $trial]
+                    }
+                }
+                if {[llength $options] > 0} {
+                    swap_master $inst $master
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best inst master option excess skew mean latencies
+        swap_master $inst $option
+        dict set changed $inst 1
+        puts [format "  %s %s to %s: skew %.3f ns, excess %.3f, mean %.3f ns" [$inst getName] \
+            [string map [list $::cell_prefix ""] $master] [string map [list $::cell_prefix ""] $option] \
+            $skew $excess $mean]
+    }
+    set names {"every register" "registers off the clock mux"}
+    foreach indices $groups name $names {
+        if {$indices eq ""} {
+            continue
+        }
+        lassign [balance_group_figures $latencies $indices] group_skew group_excess group_mean
+        puts [format "balance %s, %s: skew %.3f ns, mean %.3f ns" $clock $name $group_skew $group_mean]
+    }
+    set ::balance_latencies $latencies
+    set ::balance_pins $pins
+    set ::balance_chains $chains
+    set ::balance_summary [format "balance %s: %d cells resized in %d rounds, %d trials; skew %.3f to %.3f ns, mean %.3f to %.3f ns" \
+        $clock [dict size $changed] $round $trials [lindex $start 0] $skew [lindex $start 1] $mean]
+    puts $::balance_summary
+    return [dict keys $changed]
+}
