@@ -285,9 +285,17 @@ read_both_modes
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -case_ports
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
-set_dont_use $hold_blocked_cells
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_blocked_cells
+
+# HOLD
+# Where the outline repairs its routed design (the compact derivative),
+# hold is left to that repair: it balances the tree first on extracted
+# wires, and the cells that hold repair adds here pad for the skew of the
+# estimated tree, which the routed tree does not keep (run trial-15c).
+if {!$routed_repair} {
+    set_dont_use $hold_blocked_cells
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use $hold_blocked_cells
+}
 
 # LEGALIZE
 set_placement_padding -masters $padded_masters -left 1 -right 1

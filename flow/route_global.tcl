@@ -37,9 +37,13 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal
 # for the equivalence proof. Hold is repaired after it.
 repair_timing -recover_power $recover_power_percent -skip_pin_swap
 
-set_dont_use $hold_blocked_cells
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_blocked_cells
+# Hold as at the clock tree: left to the routed repair where the outline
+# has one.
+if {!$routed_repair} {
+    set_dont_use $hold_blocked_cells
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use $hold_blocked_cells
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 if {[catch {check_placement -verbose} message]} {

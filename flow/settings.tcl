@@ -64,8 +64,9 @@ set macro_paths {
 # freeze from the 48% rule on the netlist of run trial-02, in whole rows
 # and sites, and is never enlarged. The compact core is set by its die-area
 # goal, and its utilization follows from it. The compact outline repairs
-# slew and hold once more on its routed wires, so its clock tree and global
-# route stages keep a smaller hold margin.
+# its routed wires once more: it balances the clock tree there and repairs
+# hold there alone, so its clock tree and global route stages repair no
+# hold and it has no hold margin of theirs.
 set arrangements {
     base {
         utilization 0.48
@@ -87,7 +88,6 @@ set arrangements {
         clock_channel {P2H S1}
         east_pins opening
         routed_repair 1
-        hold_margin 0.05
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -249,7 +249,7 @@ set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 set clock_max_skew 0.15
 set clock_max_slew 0.23         ;# ns at ss_100C_1v60, some 140 ps at typical
 set clock_buffer_distance 800   ;# um
-set hold_margin [dict get $arrangement hold_margin]
+set hold_margin [expr {[dict exists $arrangement hold_margin] ? [dict get $arrangement hold_margin] : ""}]
 # Hold repair pads with delay cells alone. With plain buffers allowed it
 # strings buf_1 cells, a few tens of ps each, into chains.
 set hold_blocked_cells {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*}
