@@ -114,7 +114,7 @@ if {[info exists ::env(ROUTED_HOLD_TCL)]} {
     source $::env(ROUTED_HOLD_TCL)
 }
 if {$action eq "repair" && $corner eq "slow"} {
-    repair_design -slew_margin $extracted_repair_margin -cap_margin $extracted_repair_margin -case_ports
+    repair_design -slew_margin $routed_repair_margin -cap_margin $routed_repair_margin -case_ports
     repair_timing -setup -skip_pin_swap
 } elseif {$action eq "repair"} {
     set_dont_use $hold_blocked_cells

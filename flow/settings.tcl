@@ -292,6 +292,12 @@ set antenna_margin 30           ;# percent below the antenna ratio limits
 # 0.85 ns where the flow's read 0.52 ns. The last repair on routed wires
 # therefore keeps a 40% margin on slew and load.
 set extracted_repair_margin 40  ;# percent of slew and load limits
+# The routed repair reads wires extracted one corner a session, with the
+# rules and cut resistances that the sign-off extracts with. At 40% its
+# slew repair put 192 buffers on 189 nets (1,070 um2) into a derivative
+# whose route stage had repaired slew at 40% and then recovered power
+# (run trial-15c). It keeps 10% for the hold cells and reroutes after it.
+set routed_repair_margin 10     ;# percent of slew and load limits, routed repair
 set routed_hold_margin 0.03     ;# ns, repair on the routed design where the outline asks for it
 set clock_sink_reach 200.0      ;# um, register alone on a leaf to its buffer, in that repair
 set trunk_reroute_rounds 10
