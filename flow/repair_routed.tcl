@@ -18,16 +18,21 @@ read_db $layout_dir/$input.odb
 set_thread_count $threads
 read_liberty [file join [file dirname $slow_lib] $cell_lib]
 read_liberty $sram_lib
-set ::clock_tree_built 1
-read_checked_sdc $sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 
 # PARASITICS
+# The constraints are read after the parasitics, as in the hand-off's
+# session, so that the port budgets refer to the register nearest the mean
+# arrival on the extracted wires. Read before them, they refer to another
+# register, and the derivative's hold from out_ready at ff read 0.031 ns
+# in the repair where the sign-off read 0.019 ns (run trial-15e).
 extract_corners $layout_dir/$output $corner
 read_spef $layout_dir/${output}_$corner.spef
+set ::clock_tree_built 1
+read_checked_sdc $sdc
 set before [list [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_check_slack]]
 
 # REPAIR
