@@ -972,6 +972,47 @@ Routing and repair
 - ``ring_out`` is driven by the synthesized test-mode mux, so the clock
   tree stage gives an output that a gate drives a port buffer of its own,
   as it does for a port whose net also reaches logic.
+- The tree builder balances its tree on estimated wires, and routed and
+  extracted the derivative's tree spread its registers over 1.200 ns at
+  ss (run trial-14). A branch of three clkbuf_4 cells at the foot of the
+  clock channel read twice the load it was built for, the builder had
+  sized two clock gates down to sdlclkp_1 for balance, and in ``shift``
+  the ring registers came through the clock mux 0.5 ns after the mean.
+  The routed repair therefore begins with a balance step in ``shift`` at
+  ss, where every register is on ``clk`` (``flow/clock_balance.tcl``).
+- The balance step sizes the tree's own cells in place, one change a
+  round. It tries the cells above the 300 earliest and the 300 latest
+  registers, at every size toward the mean: clock delay cells and clock
+  buffers, clock gates, the clock mux. It keeps the change that most
+  lowers the squared excess beyond 50 ps of the mean, counted both over
+  every register and over those off the clock mux (which keep their
+  latency in ``func``), as long as the skew rises by no more than 10 ps
+  and the clock slew stays within 0.23 ns at a register and 0.34 ns on
+  the trunk. A second balance step on the rerouted tree predicted less
+  skew but ended with more after the repairs (0.280 ns and 366 hold
+  cells against 0.275 ns and 270, runs trial-15d and 15c), so there is
+  one.
+- Hold is repaired on the routed wires alone, after the balance, and only
+  where an end misses the 0.03 ns margin. The derivative's clock tree and
+  global route stages repair no hold, because their hold cells padded for
+  the skew of the estimated tree, in which the ring registers in
+  ``shift`` came 0.4 ns early rather than 0.5 ns late. Those stages had
+  added 487 hold cells, and the routed repair 420 more (run trial-14).
+  In run trial-15 the routed repair adds 297, and the power recovery at
+  global route pads one end, the ring reset's second stage, with 10.
+- The routed repair's slew and load repair keeps a margin of 10% of the
+  limits, where the route stage keeps 40%. The route stage reads its own
+  extraction of both corners and then recovers power; the routed repair
+  reads one corner a session with the rules and cut resistances that the
+  sign-off extracts with. At 40% its step in ``func`` at ss had put 192
+  buffers on 189 nets, 1,070 um2, into the derivative after the route
+  stage (trial-15c); at 10% it puts 20 on 18 nets (trial-15e), and the
+  sign-off's electrical check passed on both.
+- Each routed repair session reads its constraints after the
+  parasitics, so that the port budgets refer to the register nearest the
+  mean arrival on the extracted wires. Read before them, they referred
+  to another register, and the repair left the hold from ``out_ready``
+  at 0.031 ns where the sign-off read 0.019 ns (trial-15e).
 
 Sign-off
 --------
