@@ -214,6 +214,53 @@ area is standard-cell area without the SRAMs.
      - 0
      - 32,739
      - 317,269
+   * - trial-15c, compact
+     - 73a07f9
+     - the derivative's routed tree balanced and hold repaired on routed
+       wires alone, after trials 15a, 15b and 15d in working checkouts;
+       rebuilt in a clean clone, full sign-off (SIGNOFF PASS)
+     - +0.547
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 32,086
+     - 311,140
+   * - trial-15e, compact
+     - 23dad3a (working checkout)
+     - the routed repair's slew margin at 10%; full sign-off (SIGNOFF
+       PASS), hold from ``out_ready`` below the repair's margin
+     - +0.252
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 31,936
+     - 310,490
+   * - trial-15, base and ECO
+     - 8bb3316
+     - base and ECO of release 1.2 rebuilt by ``make signoff``, routed and
+       final DEFs byte-identical, full sign-offs and release runs, SIGNOFF
+       PASS on both
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,544
+   * - trial-15, compact (15f)
+     - 8bb3316
+     - the routed repair reads its constraints after the parasitics; full
+       sign-off (SIGNOFF PASS) by ``make signoff`` and release run; trunk
+       check missed
+     - +0.251
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 31,936
+     - 310,488
 
 Records
 -------
@@ -241,10 +288,14 @@ Records
   derivative, before any timing work.
 - ``trial-14-release.rst``: the sign-off and the release runs of release
   1.3, the base and the ECO rebuilt and the compact derivative.
+- ``trial-15-release.rst``: the compact derivative's clock balance, hold
+  repair on routed wires and slew margin, and the sign-off and release
+  runs of release 1.3 at 8bb3316.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-14,
+``signoff.csv`` holds the figures that the sign-off recorded in trial-15,
 for ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
 ``tcm_decoder_compact``. The base's and the ECO's equal those of
-trial-12. Those of trial-09
+trial-12; the derivative's of trial-14 are in its history at commit
+55d2664. Those of trial-09
 are in its history at commit 2f96346, and those of trial-05 and trial-06 at
 commit f5925e1.
