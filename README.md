@@ -8,7 +8,7 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of the compact derivative of release 1.3 with its macros and spare clusters named, run trial-14](runs/trial-14-compact.png)
+![Routed layout of the compact derivative of release 1.3 with its macros and spare clusters named, run trial-15](runs/trial-15-compact.png)
 
 ## Release 1.3
 
@@ -22,48 +22,52 @@ from the base's scripts with the compact arrangement (`OUTLINE=compact`),
 and its configuration is `signoff/tcm_decoder_compact.toml`. The base and
 the ECO of release 1.2 stay on main and build byte for byte as before.
 
-In run trial-14, `make signoff` at 7545da2 rebuilt the base and the ECO,
-whose final DEFs are byte-identical to release 1.2's, and gave **SIGNOFF
-PASS** on both, and `make release` in the same checkout passed both
-against the record. `make compact-signoff` at 745436e gave **SIGNOFF
-PASS** on the derivative, with 29 checks, and ended on its trunk check,
-which fails as listed below; its release run in the same checkout then
-passed with 30 checks, against the record of all 16 figures. `make compact-handoff`
-wrote its hand-off views and read the abstract back against its pins. The
-commits after 7545da2 change only the derivative's flow: with the base's
-arrangement they leave the base's and the ECO's routed DEFs unchanged,
-which was checked by building both again at 307daee and b40ed44. The
-derivative meets its timing with less to spare than the base (+0.032 ns
-of setup at ss, from `out_ready` into the output registers).
+Release 1.3 is commit 8bb3316. In run trial-15, `make signoff` in a clean
+clone of 8bb3316 rebuilt the base and the ECO, whose routed and final DEFs
+are byte-identical to those of release 1.2 (65a1450, built again beside
+it), and gave **SIGNOFF PASS** on both and on the derivative; `make
+signoff` then ended, as it must, on the derivative's trunk check, which
+fails as listed below. `make release` in the same checkout passed all
+three against the record. `make compact-handoff` wrote the derivative's
+hand-off views and read the abstract back against its pins. Run trial-14
+had released the derivative at 745436e; the commits since then balance
+its routed clock tree, repair hold only on its routed wires, narrow the
+routed repair's slew margin and have it read its constraints after the
+parasitics, which took its register skew from 1.200 to
+0.274 ns, its hold cells from 910 to 307 and its cell area from 317,269 to
+310,488 um2, within the target.
 
-| figure | base 1.2 (trial-12) | ECO 1.2 (trial-12) | compact 1.3 (trial-14) | target |
+| figure | base 1.2 (trial-12) | ECO 1.2 (trial-12) | compact 1.3 (trial-15) | target |
 |---|---|---|---|---|
 | die | 3641.82 x 1822.40 um | same | 3417.80 x 1710.88 um | at most 5,880,000 um2 for the derivative |
 | utilization at the floorplan | 47.89% | same | 54.53% | 48% and 54.5% |
-| clk mean arrival at ss | 3.222 ns | 3.224 ns | 2.879 ns | at most 3.2 ns |
-| register skew at ss | 0.282 ns | 0.282 ns | 1.200 ns | at most 0.15 ns, missed |
-| port-register skew at ss, both modes | 0.181 ns | 0.180 ns | 0.761 ns | at most 0.10 ns, missed |
-| hold cells | 468 | 468 | 910 | at most 1,000 |
-| cell area | 306,544 um2 | 306,544 um2 | 317,269 um2 | at most 310,703 um2 (derivative 310,759), missed by the derivative |
-| power, sustained workload | 102.11 mW | 102.11 mW | 102.8 mW | at most 101.5 mW, missed |
-| worst setup at ss, sign-off | +0.324 ns | +0.323 ns | +0.032 ns | met |
-| worst hold at ff, sign-off | +0.092 ns | +0.092 ns | +0.121 ns | met |
-| static IR drop fed from the strap ends | 0.314% | 0.314% | 0.310% (5.578 and 5.448 mV) | 3% per rail |
-| trunk on met4/met5 at twice the width | 100% | 100% | 99.407%, 28 pieces short | 100%, missed by the derivative |
+| clk mean arrival at ss | 3.222 ns | 3.224 ns | 3.029 ns | at most 3.2 ns |
+| register skew at ss | 0.282 ns | 0.282 ns | 0.274 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.180 ns | 0.152 ns | at most 0.10 ns, missed |
+| hold cells | 468 | 468 | 307 | at most 1,000 |
+| cell area | 306,544 um2 | 306,544 um2 | 310,488 um2 | at most 310,703 um2 (derivative 310,759) |
+| power, sustained workload | 102.11 mW | 102.11 mW | 102.69 mW | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.324 ns | +0.323 ns | +0.251 ns in shift, +0.547 ns in func | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.092 ns | +0.032 ns | met |
+| static IR drop fed from the strap ends | 0.314% | 0.314% | 0.307% (5.530 and 5.470 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100% | 99.700%, 6 pieces short | 100%, missed by the derivative |
 | spares, share of placed cells | 1.81% | 1.69% of the routed cells | 1.80% at placement | 1 to 2% |
 | worst register to a spare register | 217.1 um | 217.1 um | 198.3 um | at most 250 um |
-| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 46.710 ns | 46.631 ns | at least 40 ns |
-| latest `ring_out` change at ss, high 55 ns | rising-edge launch | 0.399 ns of slack | 1.790 ns of slack | within the 40 ns budget |
+| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 46.710 ns | 46.512 ns | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | rising-edge launch | 0.399 ns of slack | 1.660 ns of slack | within the 40 ns budget |
 
-The derivative's misses stand in `signoff/pending` with their figures and
-causes: the register and port-register skew (a late branch of the core
-clock to the ring unit's error counters at the crowded foot of the clock
-channel), the cell area (the hold cells for that skew and the repair
-buffers of the longer paths to the column), the power, and the trunk rule
-(the router tapers trunk wires beside their vias there, and no repair round
-converged, run record of trial-13). The plan derives the outline in its
-section "Compact derivative", and the integration notes give its pins,
-macros, supply, clocks and spare clusters.
+The derivative's misses stand in `signoff/pending` with their figures,
+causes and attempts: the register and port-register skew (the state-metric
+and compare registers come 0.15 ns after the mean, the ring unit's error
+counters 0.12 ns before it, and the balance step found no size change left
+that lowered it), the power (the clock tree's cells take 0.59 mW more than
+the base's) and the trunk rule (6 pieces in the middle of the band, on
+met3 or at the least width; the trunk repair rounds of trial-13 did not
+converge, run record of trial-13). Its setup at sign-off has less to spare than the
+base's: +0.251 ns in `shift` on the half-cycle path from `scan_in[3]` into
+the falling-edge `ring_out` register, +0.547 ns in `func`. The plan derives
+the outline in its section "Compact derivative", and the integration notes
+give its pins, macros, supply, clocks and spare clusters.
 
 ## Release 1.2
 
@@ -199,7 +203,8 @@ sign-off's early checks on its placed design, and the lock, design and bench
 checks of its configuration. Each check that the project writes is also run
 once on a damaged input, which must fail. In clean clones with an empty
 HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
-20 minutes at ecbaa10 and 745436e beside sign-off runs.
+20 minutes at ecbaa10 and 745436e beside sign-off runs; on the machine of
+run trial-15 it took 8 minutes at 8bb3316, beside a sign-off run.
 
     make signoff
 
@@ -212,7 +217,8 @@ ends (`make ir-ends`). It then applies the ECO (`make eco`, on a copy of the
 sources with the patches of `eco/` in `build/eco/src`), runs the same checks
 and `make ring-out-timing` on the changed database, and the sign-off of
 `signoff/tcm_decoder_eco.toml`. It took just under two hours on 12 cores in
-run trial-12, of which the two sign-off runs took 47 and 53 minutes.
+run trial-12, of which the two sign-off runs took 47 and 53 minutes, and
+69 minutes with the derivative in run trial-15, on another machine.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
