@@ -18,6 +18,14 @@ set balance_candidates 24       ;# cells at each end of each group a round
 set balance_rounds 80
 set balance_leaf_slew $clock_max_slew
 set balance_trunk_slew [expr {0.85 * $clock_max_transition}]
+# A leaf buffer made smaller for power may take its registers' clock slew
+# to 0.30 ns at ss, three quarters of the constraints' 0.40 ns on clock
+# nets. No change may take the mean arrival, as measured here, over 3.12 ns:
+# the clock report has read up to 40 ps more than this step (run trial-16),
+# against a target of 3.2 ns.
+set balance_downsize 1          ;# first try the leaf buffers at a smaller size
+set balance_power_slew 0.30     ;# ns at ss_100C_1v60, leaf slew of a smaller size
+set balance_mean_limit 3.12     ;# ns at ss_100C_1v60, mean arrival after a change
 
 # LATENCIES
 # Midway between the early and late arrival, as the clock report counts.
@@ -129,6 +137,46 @@ proc balance_load_slew {inst} {
     return [list $worst $leaf]
 }
 
+# Whether each shape of the old master's pin lies inside a shape of the new
+# master's pin on the same layer. A cell in an unmirrored or x-mirrored row
+# orientation then keeps the pin's wire, which ends on the old shape.
+proc pin_covered {inst old_master pin} {
+    if {[$inst getOrient] ni {R0 MX}} {
+        return 0
+    }
+    set old_mterm [$old_master findMTerm $pin]
+    set new_mterm [[$inst getMaster] findMTerm $pin]
+    if {$old_mterm eq "NULL" || $new_mterm eq "NULL"} {
+        return 0
+    }
+    if {[$old_master getHeight] != [[$inst getMaster] getHeight]} {
+        return 0
+    }
+    set new_boxes {}
+    foreach mpin [$new_mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend new_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach mpin [$old_mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set inside 0
+            foreach shape $new_boxes {
+                lassign $shape layer x0 y0 x1 y1
+                if {$layer eq [[$box getTechLayer] getName] && [$box xMin] >= $x0 && [$box yMin] >= $y0
+                        && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 proc swap_master {inst master} {
     set touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
@@ -194,6 +242,73 @@ proc balance_clock {clock} {
         $clock [llength $pins] $skew $excess $mean]
     set changed {}
     set trials 0
+
+    # POWER
+    # The tree builder gives most leaves a clkbuf_16, some 14 uW of internal
+    # power each at tt against some 7 uW for a clkbuf_8 (the sign-off's power
+    # of run trial-15). Each leaf buffer, the earliest registers' first, is
+    # tried at the smaller clock buffers whose input pin covers its own, so
+    # that its input wire on the trunk is kept: a clkbuf_16 becomes a
+    # clkbuf_8. It keeps the smaller size where the slew at its registers
+    # stays within the limit above, the skew does not rise and the mean
+    # arrival stays within its limit. The balance below starts from there.
+    set downsized 0
+    if {$::balance_downsize} {
+        set first {}
+        set depth {}
+        foreach chain $chains latency $latencies {
+            set level 0
+            foreach inst $chain {
+                if {![dict exists $first $inst] || $latency < [dict get $first $inst]} {
+                    dict set first $inst $latency
+                }
+                if {![dict exists $depth $inst] || $level < [dict get $depth $inst]} {
+                    dict set depth $inst $level
+                }
+                incr level
+            }
+        }
+        set order [lsort -integer -index 1 [lsort -real -index 2 \
+            [lmap inst [dict keys $first] {list $inst [dict get $depth $inst] [dict get $first $inst]}]]]
+        foreach entry $order {
+            set inst [lindex $entry 0]
+            set master [[$inst getMaster] getName]
+            set here [lsearch -exact $::clock_buffers $master]
+            if {$here <= 0} {
+                continue
+            }
+            set kept $master
+            set old_master [$inst getMaster]
+            foreach option [lrange $::clock_buffers 0 [expr {$here - 1}]] {
+                incr trials
+                swap_master $inst $option
+                lassign [balance_load_slew $inst] slew leaf
+                if {!$leaf || $slew > $::balance_power_slew || ![pin_covered $inst $old_master A]} {
+                    continue
+                }
+                set trial [balance_latencies $pins]
+                lassign [balance_figures $trial $groups] trial_skew trial_excess trial_mean
+                if {$trial_skew <= $skew + 0.001 && $trial_mean <= $::balance_mean_limit} {
+                    set kept $option
+                    lassign [list $trial_skew $trial_excess $trial_mean $trial] skew excess mean latencies
+                    break
+                }
+            }
+            if {$kept ne $master} {
+                swap_master $inst $kept
+                dict set changed $inst $old_master
+                incr downsized
+                puts [format "  %s %s to %s: skew %.3f ns, excess %.3f, mean %.3f ns" [$inst getName] \
+                    [string map [list $::cell_prefix ""] $master] [string map [list $::cell_prefix ""] $kept] \
+                    $skew $excess $mean]
+            } elseif {[[$inst getMaster] getName] ne $master} {
+                swap_master $inst $master
+            }
+        }
+        puts [format "balance %s: %d clock buffers downsized, skew %.3f ns, excess %.3f, mean %.3f ns" \
+            $clock $downsized $skew $excess $mean]
+    }
+
     for {set round 0} {$round < $::balance_rounds} {incr round} {
         set best {}
         foreach end {late early} {
@@ -233,6 +348,7 @@ proc balance_clock {clock} {
                     set trial [balance_latencies $pins]
                     lassign [balance_figures $trial $groups] trial_skew trial_excess trial_mean
                     if {$trial_excess < 0.999 * $excess && $trial_skew < $skew + 0.01
+                            && ($trial_mean <= $::balance_mean_limit || $trial_mean <= $mean)
                             && ($best eq "" || $trial_excess < [lindex $best 3])} {
                         set best [list $inst $master $option $trial_excess $trial_skew $trial_mean $trial]
                     }
@@ -247,7 +363,9 @@ proc balance_clock {clock} {
         }
         lassign $best inst master option excess skew mean latencies
         swap_master $inst $option
-        dict set changed $inst 1
+        if {![dict exists $changed $inst]} {
+            dict set changed $inst [[ord::get_db] findMaster $master]
+        }
         puts [format "  %s %s to %s: skew %.3f ns, excess %.3f, mean %.3f ns" [$inst getName] \
             [string map [list $::cell_prefix ""] $master] [string map [list $::cell_prefix ""] $option] \
             $skew $excess $mean]
@@ -263,8 +381,8 @@ proc balance_clock {clock} {
     set ::balance_latencies $latencies
     set ::balance_pins $pins
     set ::balance_chains $chains
-    set ::balance_summary [format "balance %s: %d cells resized in %d rounds, %d trials; skew %.3f to %.3f ns, mean %.3f to %.3f ns" \
-        $clock [dict size $changed] $round $trials [lindex $start 0] $skew [lindex $start 1] $mean]
+    set ::balance_summary [format "balance %s: %d cells resized (%d clock buffers downsized) in %d rounds, %d trials; skew %.3f to %.3f ns, mean %.3f to %.3f ns" \
+        $clock [dict size $changed] $downsized $round $trials [lindex $start 0] $skew [lindex $start 1] $mean]
     puts $::balance_summary
-    return [dict keys $changed]
+    return $changed
 }

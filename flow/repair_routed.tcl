@@ -50,19 +50,30 @@ global_route -start_incremental
 
 # CLOCK BALANCE
 # The balance step sizes the clock tree's own cells (flow/clock_balance.tcl)
-# and repairs nothing else. A resized cell is placed again and its nets are
-# routed again.
+# and repairs nothing else. A resized cell is placed again, and each of its
+# nets is routed again unless the new size's pin covers the old one's
+# shapes. Two trunk nets routed again came out 65% and 83% longer than the
+# trunk routing had made them, and the clock report read a register skew
+# of 0.439 ns where the balance had left 0.184 ns (run trial-16).
 if {$action eq "balance"} {
     source flow/clock_balance.tcl
-    foreach inst [balance_clock [lindex $clock_ports 0]] {
+    set kept_wires 0
+    dict for {inst old_master} [balance_clock [lindex $clock_ports 0]] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                continue
             }
+            if {[pin_covered $inst $old_master [[$iterm getMTerm] getName]]} {
+                incr kept_wires
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
         }
         $inst setPlacementStatus PLACED
     }
+    set balance_summary "$balance_summary; $kept_wires pin wires kept"
+    puts $balance_summary
 } elseif {$action ne "repair"} {
     fail "no routed step $action"
 }
