@@ -18,13 +18,13 @@ set balance_candidates 24       ;# cells at each end of each group a round
 set balance_rounds 80
 set balance_leaf_slew $clock_max_slew
 set balance_trunk_slew [expr {0.85 * $clock_max_transition}]
-# A leaf buffer made smaller for power may take its registers' clock slew
-# to 0.30 ns at ss, three quarters of the constraints' 0.40 ns on clock
-# nets. No change may take the mean arrival, as measured here, over 3.12 ns:
-# the clock report has read up to 40 ps more than this step (run trial-16),
-# against a target of 3.2 ns.
+# A leaf buffer made smaller for power is held to the leaf slew limit
+# above, which keeps the registers' clock slew under the sign-off's 150 ps
+# at tt: at 0.30 ns at ss it read 189 ps there (run trial-16c). No change
+# may take the mean arrival, as measured here, over 3.12 ns: the clock
+# report has read up to 40 ps more than this step (run trial-16), against
+# a target of 3.2 ns.
 set balance_downsize 1          ;# first try the leaf buffers at a smaller size
-set balance_power_slew 0.30     ;# ns at ss_100C_1v60, leaf slew of a smaller size
 set balance_mean_limit 3.12     ;# ns at ss_100C_1v60, mean arrival after a change
 
 # LATENCIES
@@ -250,7 +250,7 @@ proc balance_clock {clock} {
     # tried at the smaller clock buffers whose input pin covers its own, so
     # that its input wire on the trunk is kept: a clkbuf_16 becomes a
     # clkbuf_8. It keeps the smaller size where the slew at its registers
-    # stays within the limit above, the skew does not rise and the mean
+    # stays within the leaf limit, the skew does not rise and the mean
     # arrival stays within its limit. The balance below starts from there.
     set downsized 0
     if {$::balance_downsize} {
@@ -283,7 +283,7 @@ proc balance_clock {clock} {
                 incr trials
                 swap_master $inst $option
                 lassign [balance_load_slew $inst] slew leaf
-                if {!$leaf || $slew > $::balance_power_slew || ![pin_covered $inst $old_master A]} {
+                if {!$leaf || $slew > $::balance_leaf_slew || ![pin_covered $inst $old_master A]} {
                     continue
                 }
                 set trial [balance_latencies $pins]
