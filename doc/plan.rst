@@ -992,6 +992,29 @@ Routing and repair
   skew but ended with more after the repairs (0.280 ns and 366 hold
   cells against 0.275 ns and 270, runs trial-15d and 15c), so there is
   one.
+- Before it balances, the step takes leaf buffers from clkbuf_16 down to
+  clkbuf_8 for power, the earliest registers' leaves first. The tree
+  builder gave most leaves a clkbuf_16, and the derivative's tree cells
+  took 8.47 mW in the sustained workload against the base's 7.89 mW (run
+  trial-15). Only clkbuf_8 is tried, because its input pin covers that of
+  the clkbuf_16, so the leaf's input wire on the trunk stays as routed. A
+  leaf keeps the smaller size where the slew at its registers stays
+  within the tree's leaf limit of 0.23 ns at ss, the skew does not rise
+  and the mean arrival, as the step measures it, stays within 3.12 ns.
+  In run trial-16, 31 of the 206 clkbuf_16 leaves became clkbuf_8
+  (trial-16g). With a limit of 0.30 ns, 147 did and the derivative's
+  power fell to 101.89 mW, but the registers' clock slew at tt came to
+  189 ps, over the sign-off's 150 ps (trial-16c).
+- A cell that the step resizes keeps the wire of each pin whose new
+  shapes cover the old; the others are routed again. Routed again, two
+  trunk nets came out 65% and 83% longer than the trunk routing had made
+  them, and the clock report read a register skew of 0.439 ns where the
+  step had left 0.184 ns (trial-16b).
+- Two further steps for power were tried on the tree of trial-16c, before
+  its clock slew at tt was seen, and not kept: a power recovery on the
+  routed wires in ``func`` at ss took 0.04 mW off, with 30 ps more skew
+  (trial-16f), and a leaf slew limit of 0.36 ns took 0.09 mW more off,
+  with a register skew of 0.294 ns (trial-16d).
 - Hold is repaired on the routed wires alone, after the balance, and only
   where an end misses the 0.03 ns margin. The derivative's clock tree and
   global route stages repair no hold, because their hold cells padded for
