@@ -261,6 +261,42 @@ area is standard-cell area without the SRAMs.
      - 0
      - 31,936
      - 310,488
+   * - trial-16c, compact
+     - 2d43a57
+     - leaf clock buffers taken down at 0.30 ns of leaf slew, with the
+       wires of covered pins kept; full sign-off by ``make signoff``,
+       clocks check failed (188.81 ps of clock slew at tt)
+     - +0.282
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 31,860
+     - 308,253
+   * - trial-16, base and ECO
+     - 995466e
+     - base and ECO of release 1.2 rebuilt by ``make signoff``, routed and
+       final DEFs byte-identical, full sign-offs and release runs, SIGNOFF
+       PASS on both
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,544
+   * - trial-16, compact (16g)
+     - 995466e
+     - leaf clock buffers taken down within the tree's leaf slew limit;
+       full sign-off (SIGNOFF PASS) by ``make signoff`` and release run;
+       trunk check missed
+     - +0.266
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 31,936
+     - 310,105
 
 Records
 -------
@@ -291,11 +327,13 @@ Records
 - ``trial-15-release.rst``: the compact derivative's clock balance, hold
   repair on routed wires and slew margin, and the sign-off and release
   runs of release 1.3 at 8bb3316.
+- ``trial-16-release.rst``: the compact derivative's clock tree power,
+  and the sign-off and release runs of release 1.3 at 995466e.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-15,
+``signoff.csv`` holds the figures that the sign-off recorded in trial-16,
 for ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
 ``tcm_decoder_compact``. The base's and the ECO's equal those of
-trial-12; the derivative's of trial-14 are in its history at commit
-55d2664. Those of trial-09
+trial-12; the derivative's of trial-15 are in its history at commit
+a247d53, and those of trial-14 at commit 55d2664. Those of trial-09
 are in its history at commit 2f96346, and those of trial-05 and trial-06 at
 commit f5925e1.
