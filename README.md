@@ -8,7 +8,7 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of the compact derivative of release 1.3 with its macros and spare clusters named, run trial-15](runs/trial-15-compact.png)
+![Routed layout of the compact derivative of release 1.3 with its macros and spare clusters named, run trial-16](runs/trial-16-compact.png)
 
 ## Release 1.3
 
@@ -22,52 +22,57 @@ from the base's scripts with the compact arrangement (`OUTLINE=compact`),
 and its configuration is `signoff/tcm_decoder_compact.toml`. The base and
 the ECO of release 1.2 stay on main and build byte for byte as before.
 
-Release 1.3 is commit 8bb3316. In run trial-15, `make signoff` in a clean
-clone of 8bb3316 rebuilt the base and the ECO, whose routed and final DEFs
-are byte-identical to those of release 1.2 (65a1450, built again beside
-it), and gave **SIGNOFF PASS** on both and on the derivative; `make
+Release 1.3 is commit 995466e. In run trial-16, `make signoff` in a clean
+clone of 995466e rebuilt the base and the ECO, whose routed and final DEFs
+are byte-identical to those of release 1.2 (65a1450, built again in run
+trial-15), and gave **SIGNOFF PASS** on both and on the derivative; `make
 signoff` then ended, as it must, on the derivative's trunk check, which
 fails as listed below. `make release` in the same checkout passed all
 three against the record. `make compact-handoff` wrote the derivative's
-hand-off views and read the abstract back against its pins. Run trial-14
-had released the derivative at 745436e; the commits since then balance
-its routed clock tree, repair hold only on its routed wires, narrow the
-routed repair's slew margin and have it read its constraints after the
-parasitics, which took its register skew from 1.200 to
-0.274 ns, its hold cells from 910 to 307 and its cell area from 317,269 to
-310,488 um2, within the target.
+hand-off views and read the abstract back against its pins. Run trial-15
+had released the derivative at 8bb3316 with its routed clock tree
+balanced, hold repaired only on its routed wires and a narrower slew
+margin, which took its register skew from 1.200 to 0.274 ns and its hold
+cells from 910 to 307. The commits since then take leaf clock buffers
+down from clkbuf_16 to clkbuf_8 within the tree's slew limit, with the
+wires of their inputs kept, which took the derivative's power from
+102.69 to 102.40 mW and its register skew to 0.246 ns.
 
-| figure | base 1.2 (trial-12) | ECO 1.2 (trial-12) | compact 1.3 (trial-15) | target |
+| figure | base 1.2 (trial-12) | ECO 1.2 (trial-12) | compact 1.3 (trial-16) | target |
 |---|---|---|---|---|
 | die | 3641.82 x 1822.40 um | same | 3417.80 x 1710.88 um | at most 5,880,000 um2 for the derivative |
 | utilization at the floorplan | 47.89% | same | 54.53% | 48% and 54.5% |
-| clk mean arrival at ss | 3.222 ns | 3.224 ns | 3.029 ns | at most 3.2 ns |
-| register skew at ss | 0.282 ns | 0.282 ns | 0.274 ns | at most 0.15 ns, missed |
-| port-register skew at ss, both modes | 0.181 ns | 0.180 ns | 0.152 ns | at most 0.10 ns, missed |
-| hold cells | 468 | 468 | 307 | at most 1,000 |
-| cell area | 306,544 um2 | 306,544 um2 | 310,488 um2 | at most 310,703 um2 (derivative 310,759) |
-| power, sustained workload | 102.11 mW | 102.11 mW | 102.69 mW | at most 101.5 mW, missed |
-| worst setup at ss, sign-off | +0.324 ns | +0.323 ns | +0.251 ns in shift, +0.547 ns in func | met |
-| worst hold at ff, sign-off | +0.092 ns | +0.092 ns | +0.032 ns | met |
-| static IR drop fed from the strap ends | 0.314% | 0.314% | 0.307% (5.530 and 5.470 mV) | 3% per rail |
-| trunk on met4/met5 at twice the width | 100% | 100% | 99.700%, 6 pieces short | 100%, missed by the derivative |
+| clk mean arrival at ss | 3.222 ns | 3.224 ns | 3.106 ns | at most 3.2 ns |
+| register skew at ss | 0.282 ns | 0.282 ns | 0.246 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.180 ns | 0.129 ns | at most 0.10 ns, missed |
+| hold cells | 468 | 468 | 308 | at most 1,000 |
+| cell area | 306,544 um2 | 306,544 um2 | 310,105 um2 | at most 310,703 um2 (derivative 310,759) |
+| power, sustained workload | 102.11 mW | 102.11 mW | 102.40 mW | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.324 ns | +0.323 ns | +0.266 ns in shift, +0.547 ns in func | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.092 ns | +0.031 ns | met |
+| static IR drop fed from the strap ends | 0.314% | 0.314% | 0.306% (5.502 and 5.442 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100% | 99.681%, 11 pieces short | 100%, missed by the derivative |
 | spares, share of placed cells | 1.81% | 1.69% of the routed cells | 1.80% at placement | 1 to 2% |
 | worst register to a spare register | 217.1 um | 217.1 um | 198.3 um | at most 250 um |
-| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 46.710 ns | 46.512 ns | at least 40 ns |
-| latest `ring_out` change at ss, high 55 ns | rising-edge launch | 0.399 ns of slack | 1.660 ns of slack | within the 40 ns budget |
+| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 46.710 ns | 46.507 ns | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | rising-edge launch | 0.399 ns of slack | 1.740 ns of slack | within the 40 ns budget |
 
 The derivative's misses stand in `signoff/pending` with their figures,
-causes and attempts: the register and port-register skew (the state-metric
-and compare registers come 0.15 ns after the mean, the ring unit's error
-counters 0.12 ns before it, and the balance step found no size change left
-that lowered it), the power (the clock tree's cells take 0.59 mW more than
-the base's) and the trunk rule (6 pieces in the middle of the band, on
-met3 or at the least width; the trunk repair rounds of trial-13 did not
-converge, run record of trial-13). Its setup at sign-off has less to spare than the
-base's: +0.251 ns in `shift` on the half-cycle path from `scan_in[3]` into
-the falling-edge `ring_out` register, +0.547 ns in `func`. The plan derives
-the outline in its section "Compact derivative", and the integration notes
-give its pins, macros, supply, clocks and spare clusters.
+causes and attempts: the register and port-register skew (the ring reset's
+synchronizer and the received-point capture registers come up to 0.13 ns
+before the mean in `shift`), the power (the clock tree's cells take 0.30
+mW more than the base's; smaller leaf buffers beyond the tree's slew limit
+took the power to 101.80 mW but broke the sign-off's clock slew limit at
+tt, and a power recovery on the routed wires gained 0.04 mW, run
+trial-16) and the trunk rule (11 pieces in the middle of the band, on
+met2 and met3 or at the least width; the trunk repair rounds of trial-13
+did not converge, run record of trial-13). Its setup at sign-off has less
+to spare than the base's: +0.266 ns in `shift` on the half-cycle path
+from `scan_in[3]` into the falling-edge `ring_out` register, +0.547 ns
+in `func`. The registers' clock slew at tt is 147.33 ps against the
+sign-off's 150 ps. The plan derives the outline in its section "Compact
+derivative", and the integration notes give its pins, macros, supply,
+clocks and spare clusters.
 
 ## Release 1.2
 
@@ -204,7 +209,8 @@ checks of its configuration. Each check that the project writes is also run
 once on a damaged input, which must fail. In clean clones with an empty
 HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
 20 minutes at ecbaa10 and 745436e beside sign-off runs; on the machine of
-run trial-15 it took 8 minutes at 8bb3316, beside a sign-off run.
+runs trial-15 and trial-16 it took 8 minutes at 8bb3316 and 10 minutes at
+995466e, each beside a sign-off run.
 
     make signoff
 
@@ -218,7 +224,8 @@ sources with the patches of `eco/` in `build/eco/src`), runs the same checks
 and `make ring-out-timing` on the changed database, and the sign-off of
 `signoff/tcm_decoder_eco.toml`. It took just under two hours on 12 cores in
 run trial-12, of which the two sign-off runs took 47 and 53 minutes, and
-69 minutes with the derivative in run trial-15, on another machine.
+69 minutes with the derivative in run trial-15 and 89 minutes in run
+trial-16, on another machine.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
