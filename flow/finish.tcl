@@ -1,5 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
+set trunk_procs_only 1
+source flow/check_trunk.tcl
 source flow/route_steps.tcl
 
 # READ
@@ -17,6 +19,11 @@ source $platform_dir/setRC.tcl
 filler_placement $fill_cells
 
 # CHECKS
+# The trunk hold is released, so that the router's check counts faults on
+# the trunk wires too and the finished design has no FIXED signal wire.
+if {$trunk_hold} {
+    hold_trunk 0
+}
 lassign [check_final] violations antennas
 
 # SAVE

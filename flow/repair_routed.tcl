@@ -1,5 +1,8 @@
 source flow/settings.tcl
 source flow/common.tcl
+set trunk_procs_only 1
+source flow/check_trunk.tcl
+source flow/route_steps.tcl
 
 # One mode and one corner a session, as the sign-off times them. A session
 # with both corners gives the ring clock's mux in shift the slow corner's
@@ -68,7 +71,7 @@ if {$action eq "balance"} {
                 incr kept_wires
                 continue
             }
-            odb::dbWire_destroy [$net getWire]
+            release_wire $net
         }
         $inst setPlacementStatus PLACED
     }
@@ -113,7 +116,7 @@ if {$action eq "repair" && $corner eq "slow"} {
         foreach iterm [$inst getITerms] {
             set moved_net [$iterm getNet]
             if {$moved_net ne "NULL" && ![$moved_net isSpecial] && [$moved_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$moved_net getWire]
+                release_wire $moved_net
             }
         }
         $inst setPlacementStatus PLACED
@@ -150,6 +153,13 @@ if {[catch {check_placement -verbose} message]} {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $layout_dir/${output}_drc.rpt -verbose 1
+
+# TRUNK
+# Under the trunk hold the other trunk nets kept their wires, and the ones
+# that this step routed again are repaired as in the route stage.
+if {$trunk_hold} {
+    repair_trunk_tapers
+}
 
 # SAVE
 global_connect

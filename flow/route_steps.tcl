@@ -9,29 +9,127 @@
 # well away from the pins. Those nets are routed again on their own, with
 # the rest of the design in place, which gives them room for the rule, in
 # at most trunk_reroute_rounds rounds.
+#
+# Where the outline holds its trunk (trunk_hold, the compact derivative),
+# every trunk net that keeps the rule is held by FIXED wires while the
+# tapered ones are routed again, so that the router can't move it out of
+# the way and taper it in turn. Without that hold the count of tapered nets
+# wandered between 1 and 15 from round to round (run record of trial-13).
 proc repair_trunk_tapers {} {
     lassign [split $::signal_layers -] bottom_layer top_layer
+    set last {}
+    set widen 0
     for {set round 1} {$round <= $::trunk_reroute_rounds} {incr round} {
         set tapered {}
+        set pieces {}
         foreach net [trunk_nets] {
-            if {[llength [lindex [trunk_coverage $net] 2]] > 0} {
+            set faults [lindex [trunk_coverage $net] 2]
+            if {[llength $faults] > 0} {
                 lappend tapered $net
+                lappend pieces {*}$faults
             }
         }
-        puts "trunk repair round $round: [llength $tapered] nets short of the rule\
-            [lmap net $tapered {$net getName}]"
+        set names [lmap net $tapered {$net getName}]
+        puts "trunk repair round $round: [llength $tapered] nets short of the rule $names"
         if {[llength $tapered] == 0} {
             break
         }
+        set routed $tapered
+        if {$::trunk_hold} {
+            hold_trunk 1
+            # A round that leaves the same nets short as the one before
+            # would repeat itself, since the held wires around them stay.
+            # The held trunk nets beside the short pieces are then routed
+            # again with them, the reach growing with each such round.
+            if {$names eq $last} {
+                incr widen
+            } else {
+                set widen 0
+            }
+            if {$widen > 0} {
+                set neighbours [trunk_neighbours $pieces [expr {$widen * $::trunk_neighbour_reach}] $tapered]
+                puts "trunk repair round $round: [llength $neighbours] held trunk nets within\
+                    [expr {$widen * $::trunk_neighbour_reach}] um routed again too\
+                    [lmap net $neighbours {$net getName}]"
+                lappend routed {*}$neighbours
+            }
+        }
+        set last $names
         global_route -start_incremental
-        foreach net $tapered {
-            odb::dbWire_destroy [$net getWire]
+        foreach net $routed {
+            release_wire $net
         }
         global_route -end_incremental
         detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
             -output_drc $::layout_dir/route_drc.rpt -verbose 1 \
-            -first_nets [lmap net $tapered {$net getName}]
+            -first_nets [lmap net $routed {$net getName}]
     }
+    if {$::trunk_hold} {
+        hold_trunk 1
+    }
+}
+
+# The trunk nets, other than those in skip, with a wire piece within reach
+# um of one of the short pieces (the lines of trunk_coverage).
+proc trunk_neighbours {pieces reach skip} {
+    set boxes {}
+    set margin [dbu $reach]
+    foreach piece $pieces {
+        if {![regexp {from \(([-0-9.]+) ([-0-9.]+)\) to \(([-0-9.]+) ([-0-9.]+)\)} $piece -> x1 y1 x2 y2]} {
+            fail "trunk piece not understood: $piece"
+        }
+        lappend boxes [list [expr {[dbu [expr {min($x1, $x2)}]] - $margin}] [expr {[dbu [expr {min($y1, $y2)}]] - $margin}] \
+                            [expr {[dbu [expr {max($x1, $x2)}]] + $margin}] [expr {[dbu [expr {max($y1, $y2)}]] + $margin}]]
+    }
+    set found {}
+    foreach net [trunk_nets] {
+        if {$net in $skip} {
+            continue
+        }
+        foreach segment [wire_segments $net] {
+            lassign $segment layer width x1 y1 x2 y2
+            set near 0
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {max($x1, $x2) >= $left && min($x1, $x2) <= $right && max($y1, $y2) >= $bottom && min($y1, $y2) <= $top} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# TRUNK HOLD
+# With 1, the wires of every trunk net become FIXED, which the router
+# leaves as they are when it routes other nets; with 0 they are ROUTED
+# again. The router counts no fault on a fixed wire, so the final checks
+# run with the hold released.
+proc hold_trunk {hold} {
+    set type [expr {$hold ? "FIXED" : "ROUTED"}]
+    set count 0
+    foreach net [trunk_nets] {
+        if {[$net getWire] ne "NULL"} {
+            $net setWireType $type
+            incr count
+        }
+    }
+    puts "trunk hold: $count trunk nets with $type wires"
+}
+
+# A net's wire is removed to be routed again. Under the trunk hold its
+# wire type goes back to ROUTED first, since the router leaves a FIXED net
+# as it is.
+proc release_wire {net} {
+    if {$::trunk_hold} {
+        $net setWireType ROUTED
+    }
+    odb::dbWire_destroy [$net getWire]
 }
 
 # The trunk pieces short of the rule, over all trunk nets.

@@ -66,7 +66,9 @@ set macro_paths {
 # goal, and its utilization follows from it. The compact outline repairs
 # its routed wires once more: it balances the clock tree there and repairs
 # hold there alone, so its clock tree and global route stages repair no
-# hold and it has no hold margin of theirs.
+# hold and it has no hold margin of theirs. It also holds its clock trunk:
+# once routed within the trunk rule, the trunk nets keep FIXED wires, which
+# later routing leaves in place (flow/route_steps.tcl).
 set arrangements {
     base {
         utilization 0.48
@@ -77,6 +79,7 @@ set arrangements {
         clock_channel {P2H S1}
         east_pins band
         routed_repair 0
+        trunk_hold 0
         hold_margin 0.08
     }
     compact {
@@ -88,6 +91,7 @@ set arrangements {
         clock_channel {P2H S1}
         east_pins opening
         routed_repair 1
+        trunk_hold 1
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -102,6 +106,7 @@ set macro_column [dict get $arrangement column]
 set clock_channel_macros [dict get $arrangement clock_channel]
 set east_pin_region [dict get $arrangement east_pins]
 set routed_repair [dict get $arrangement routed_repair]
+set trunk_hold [dict get $arrangement trunk_hold]
 set aspect_ratio 2.0            ;# width over height, core and die
 
 # Die margins are whole sites and rows (44 sites, 4 rows), so the core is
@@ -301,6 +306,7 @@ set routed_repair_margin 10     ;# percent of slew and load limits, routed repai
 set routed_hold_margin 0.03     ;# ns, repair on the routed design where the outline asks for it
 set clock_sink_reach 200.0      ;# um, register alone on a leaf to its buffer, in that repair
 set trunk_reroute_rounds 10
+set trunk_neighbour_reach 10.0   ;# um, held trunk nets routed again beside a piece that stays short
 set antenna_buffer sky130_fd_sc_hd__buf_8   ;# takes long wires off macro pins
 
 # FINISH
