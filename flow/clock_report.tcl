@@ -20,16 +20,20 @@ read_liberty -corner $corner $sram_lib
 
 # MODES
 # Each mode gets a scene of its own on the parasitics of the corner, as in
-# the flow's stages from the clock tree on.
-set ::clock_tree_built 1
+# the flow's stages from the clock tree on. The parasitics are read before
+# the constraints, whose port budgets refer to the register nearest the
+# mean clock arrival on the extracted wires (flow/corner_report.tcl).
 set_mode func
-read_checked_sdc $func_sdc
 set_mode shift
 define_scene shift_$corner -mode shift -liberty [list $cell_lib $sram_lib]
-read_checked_sdc $shift_sdc
 set_mode func
 read_spef -corner $corner $spef
 read_spef -corner shift_$corner $spef
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_mode shift
+read_checked_sdc $shift_sdc
+set_mode func
 set scenes [dict create func $corner shift shift_$corner]
 
 # LATENCY OF EACH REGISTER

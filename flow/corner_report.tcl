@@ -14,14 +14,19 @@ read_db $layout_dir/$stage.odb
 set_thread_count $threads
 read_liberty [file join [file dirname $slow_lib] $cell_lib]
 read_liberty $sram_lib
-set ::clock_tree_built 1
-read_checked_sdc $sdc
 
-# PARASITICS
+# PARASITICS, THEN CONSTRAINTS
+# The constraints are read after the parasitics, as in the sign-off and the
+# routed repair: the port budgets refer to the register nearest the mean
+# clock arrival when they are read, and without the extracted wires that
+# is another register. Read before them, the derivative's setup in shift at
+# ss read 0.147 ns here against 0.266 ns at the sign-off (run trial-17).
 file mkdir $layout_dir/timing
 set prefix $layout_dir/timing/${stage}_${mode}_$corner
 extract_corners $prefix $corner
 read_spef ${prefix}_$corner.spef
+set ::clock_tree_built 1
+read_checked_sdc $sdc
 
 # FIGURES
 set report $layout_dir/timing/${stage}_${mode}_$corner.rpt
