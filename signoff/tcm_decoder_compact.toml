@@ -19,6 +19,7 @@ gds = "$layout/final.gds"
 # The goal is the base's plus the ring output logic, which is synthesized
 # here where the ECO took spares: its register (sdfrtn_1 after the scan
 # swap, 31.28 um2), the bypass mux2_1 (11.26), the reset or2_1 (6.26) and
-# the port buffer buf_4 (7.51), 310,759 um2 in all. The derivative misses
-# it (signoff/pending), so it is kept out of the goals, where a miss would
-# hold the sign-off open, and the release run reports the figure.
+# the port buffer buf_4 (7.51), 310,759 um2 in all.
+[[goal]]
+figure = "cell_area_um2"
+max = 310759
