@@ -458,8 +458,8 @@ compact-%: eco-copy
 
 # The derivative to GDS, the project's own checks on its routed netlist, the
 # ring output timing of release 1.2 and the sign-off itself. The trunk
-# check comes last, because the derivative misses it (see signoff/pending)
-# and the other checks and the sign-off must still run.
+# check and its damaged copy come last, after the sign-off, as in release
+# 1.3, when the derivative still missed the trunk rule.
 COMPACT_FINAL := gds final-picture clock-picture spare-picture final-timing clock-report clock-summary-damaged
 
 .PHONY: compact-signoff
