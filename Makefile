@@ -231,7 +231,7 @@ final-picture: finish
 # The clock nets alone over the cells and macros.
 clock-picture: finish
 	@tclsh flow/stage.tcl -name clock_picture -dir $(LAYOUT_DIR) \
-		-in "flow/settings.tcl flow/clock_picture.tcl $(LAYOUT_DIR)/final.def" -out $(LAYOUT_DIR)/clock.png \
+		-in "flow/settings.tcl flow/clock_picture.tcl $(LAYOUT_DIR)/final.def" -out "$(LAYOUT_DIR)/clock.png $(LAYOUT_DIR)/clock_foot.png" \
 		-- env QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit flow/clock_picture.tcl
 
 # The spare cells highlighted, with the name of each cluster. The GUI
