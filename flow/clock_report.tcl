@@ -22,7 +22,8 @@ read_liberty -corner $corner $sram_lib
 # Each mode gets a scene of its own on the parasitics of the corner, as in
 # the flow's stages from the clock tree on. The parasitics are read before
 # the constraints, whose port budgets refer to the register nearest the
-# mean clock arrival on the extracted wires (flow/corner_report.tcl).
+# mean clock arrival, chosen then on the extracted wires; the skews below
+# do not depend on that choice (flow/corner_report.tcl).
 set_mode func
 set_mode shift
 define_scene shift_$corner -mode shift -liberty [list $cell_lib $sram_lib]

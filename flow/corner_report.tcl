@@ -16,11 +16,15 @@ read_liberty [file join [file dirname $slow_lib] $cell_lib]
 read_liberty $sram_lib
 
 # PARASITICS, THEN CONSTRAINTS
-# The constraints are read after the parasitics, as in the sign-off and the
-# routed repair: the port budgets refer to the register nearest the mean
-# clock arrival when they are read, and without the extracted wires that
-# is another register. Read before them, the derivative's setup in shift at
-# ss read 0.147 ns here against 0.266 ns at the sign-off (run trial-17).
+# The constraints are read after the parasitics, as in the routed repair:
+# the port budgets refer to the register nearest the mean clock arrival
+# when they are read, which is then chosen on this corner's extracted
+# wires. The order changes the result. The sign-off chooses that register
+# on its own extraction and may choose another, so the slack of port paths
+# here is an estimate of its figure: in run trial-17 the derivative's
+# shift setup at ss read 0.264 ns here (0.147 ns with the constraints
+# first) against 0.266 ns at the sign-off, and the base's func setup at
+# ss, to scan_out[3], 0.136 ns (0.252 ns) against +0.324 ns overall.
 file mkdir $layout_dir/timing
 set prefix $layout_dir/timing/${stage}_${mode}_$corner
 extract_corners $prefix $corner
