@@ -946,9 +946,24 @@ Routing and repair
   about 400 x 90 um. There the router tapers a few trunk wires to the
   least width beside their vias, where two trunk nets take the two ends
   of one met5 track. Routing the tapered nets again, alone, with their
-  neighbours' signal wires, or one at a time, tapers others, so the
-  trunk rule is missed by a few pieces (run trial-13, and
-  ``signoff/pending``).
+  neighbours' signal wires, or one at a time, tapered others, since the
+  router moved trunk wires that kept the rule out of the way of those it
+  routed and tapered them in turn (run trial-13). The balance step below
+  did the same to four trunk nets whose cells it had not touched, which
+  left 11 pieces short in release 1.3 (run trial-17).
+- The derivative therefore holds its trunk (``trunk_hold``): once a
+  trunk net keeps the rule its wires are FIXED, which the router leaves
+  as they are, and each trunk repair round routes only the nets still
+  short. Where a round leaves the same nets short as the one before, the
+  held trunk nets within 10 um of their short pieces (20 um the next
+  time) are routed again with them. The routed repair steps keep the
+  hold, and repair the trunk nets that they route again in the same way;
+  the final stage releases it before the router's check, which counts no
+  fault on a FIXED wire. The trunk check reads 100.000% (run trial-17).
+  Holding the tree's buffers out of the band's foot while the tree is
+  built brought the route stage to the rule in four rounds, but without
+  the hold the repair steps left four pieces; a trunk rule with 1.5 times
+  the spacing left 27 (run trial-17).
 - The trunk repair routes clock nets again after the last repair on
   routed wires. In the derivative that left a shift path and the ring
   reset's removal short of hold and five slews over the limit, so its
