@@ -297,6 +297,87 @@ area is standard-cell area without the SRAMs.
      - 0
      - 31,936
      - 310,105
+   * - trial-17a, compact
+     - 484ac9f, trunk hold off, uncommitted change
+     - tree buffers kept out of the band's lowest 30 um over the channel
+       foot while the tree is built; trunk check 4 pieces short; figures
+       of the flow's final report
+     - +0.540
+     - 0
+     - -0.027
+     - 0
+     - 0
+     - 31,616
+     - not measured
+   * - trial-17b, compact
+     - 484ac9f, trunk hold off, uncommitted change
+     - trunk rule with 1.5 times the spacing; trunk check 27 pieces short;
+       figures of the flow's final report
+     - +0.219
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 31,791
+     - not measured
+   * - trial-17c1, compact
+     - 17c3dee, uncommitted change
+     - trunk held by FIXED wires, tapered nets routed again alone; trunk
+       check 1 piece short; figures of the flow's final report
+     - +0.270
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 31,901
+     - not measured
+   * - trial-17c2, compact
+     - 484ac9f
+     - trunk held, held neighbours of repeating short pieces routed again
+       too; trunk check 100.000%; sign-off without GDS (drc and lvs could
+       not run)
+     - +0.256
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 31,688
+     - 308,045
+   * - trial-17d, compact
+     - f9d4755, uncommitted change
+     - 17c2 with a second driver on trunk nets over 0.34 ns of slew before
+       the balance, not kept; register skew 0.334 ns; figures of the
+       flow's final report
+     - +0.545
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 31,945
+     - not measured
+   * - trial-17, base and ECO
+     - dca253b
+     - base and ECO of release 1.2 rebuilt by ``make signoff``, routed and
+       final DEFs byte-identical to a build of 65a1450, full sign-offs and
+       release runs, SIGNOFF PASS on both
+     - +0.324
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 30,618
+     - 306,544
+   * - trial-17, compact
+     - dca253b
+     - trunk held (17c2); full sign-off (SIGNOFF PASS) by ``make signoff``
+       and release run; trunk check 100.000%
+     - +0.256
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 31,688
+     - 308,045
 
 Records
 -------
@@ -329,11 +410,15 @@ Records
   runs of release 1.3 at 8bb3316.
 - ``trial-16-release.rst``: the compact derivative's clock tree power,
   and the sign-off and release runs of release 1.3 at 995466e.
+- ``trial-17-release.rst``: the compact derivative's trunk held in
+  place, the three attempts at the trunk rule, the flow's reports and slew,
+  the end-of-life margins, and the sign-off and release runs of release
+  1.4 at dca253b.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-16,
+``signoff.csv`` holds the figures that the sign-off recorded in trial-17,
 for ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
 ``tcm_decoder_compact``. The base's and the ECO's equal those of
-trial-12; the derivative's of trial-15 are in its history at commit
-a247d53, and those of trial-14 at commit 55d2664. Those of trial-09
-are in its history at commit 2f96346, and those of trial-05 and trial-06 at
-commit f5925e1.
+trial-12; the derivative's of trial-16 are in its history at commit
+492ee28, those of trial-15 at commit a247d53 and those of trial-14 at
+commit 55d2664. Those of trial-09 are in its history at commit 2f96346,
+and those of trial-05 and trial-06 at commit f5925e1.

@@ -28,16 +28,16 @@ tcm_decoder-eco,synth_cells,24863
 tcm_decoder-eco,timed_endpoints,29647
 tcm_decoder-eco,wire_length_um,1.52217e+06
 tcm_decoder_compact,bench_msteps_per_s,71.26
-tcm_decoder_compact,cell_area_um2,310105
+tcm_decoder_compact,cell_area_um2,308045
 tcm_decoder_compact,core_area_um2,5.7047e+06
 tcm_decoder_compact,die_area_um2,5.84745e+06
 tcm_decoder_compact,excepted_endpoints,869
 tcm_decoder_compact,exceptions,12
-tcm_decoder_compact,hold_slack_ns,0.030615
+tcm_decoder_compact,hold_slack_ns,0.030672
 tcm_decoder_compact,max_delays_ns,61.82
 tcm_decoder_compact,period_ns,12.82
-tcm_decoder_compact,power_mw,102.4
-tcm_decoder_compact,setup_slack_ns,0.266319
+tcm_decoder_compact,power_mw,102.442
+tcm_decoder_compact,setup_slack_ns,0.256373
 tcm_decoder_compact,synth_cells,24863
 tcm_decoder_compact,timed_endpoints,29647
-tcm_decoder_compact,wire_length_um,1.47522e+06
+tcm_decoder_compact,wire_length_um,1.47417e+06
