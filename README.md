@@ -8,7 +8,86 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of the compact derivative of release 1.3 with its macros and spare clusters named, run trial-16](runs/trial-16-compact.png)
+![Routed layout of the compact derivative of release 1.4 with its macros and spare clusters named, run trial-17](runs/trial-17-compact.png)
+
+## Release 1.4
+
+Release 1.4 is commit dca253b (run trial-17). It closes the trunk rule of
+`tcm_decoder_compact`: every clock net above the leaves now runs on met4
+and met5 at twice the least width (100.000% in `make compact-check-trunk`,
+against 99.681% with 11 pieces short in release 1.3). In a clean clone of
+dca253b, `make signoff` rebuilt the base, the ECO and the derivative to
+GDS and gave **SIGNOFF PASS** on all three, and every project script
+passed, the derivative's trunk check last; `make release` in the same
+checkout passed all three against the record, and `make compact-handoff`
+wrote the derivative's views and read the abstract back. The base's and
+the ECO's routed and final DEFs are byte-identical to those of release 1.2
+(65a1450, built again in the same run).
+
+What changed, for the derivative alone (`OUTLINE=compact`):
+
+- The trunk is held: once a trunk net is routed within the rule, its
+  wires are FIXED while the flow routes and repairs the rest, and each
+  trunk repair round routes only the nets still short, with the held
+  trunk nets beside a piece that stays short (`flow/route_steps.tcl`).
+  In release 1.3 the route stage had ended with one piece short, and the
+  routed balance step's rerouting moved four trunk nets that it had not
+  touched, which the router tapered; the tree and the outline are as
+  before. Three attempts are on record: the hold (kept), the tree's
+  buffers kept out of the channel's foot (four pieces left) and a wider
+  spacing for the trunk (27 pieces).
+- The cell-area goal of 310,759 um2 is back among the derivative's
+  sign-off goals; it has 308,045 um2.
+- The flow's corner and clock reports read the parasitics before the
+  constraints, so that the register that the port budgets refer to is
+  chosen on the extracted wires; their port-path slacks remain estimates
+  of the sign-off's (run trial-17).
+
+| figure | base 1.2 (trial-17) | ECO 1.2 (trial-17) | compact 1.3 (trial-16) | compact 1.4 (trial-17) | target |
+|---|---|---|---|---|---|
+| clk mean arrival at ss | 3.222 ns | 3.224 ns | 3.106 ns | 3.072 ns | at most 3.2 ns |
+| register skew at ss | 0.282 ns | 0.282 ns | 0.246 ns | 0.256 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.180 ns | 0.129 ns | 0.158 ns | at most 0.10 ns, missed |
+| hold cells | 468 | 468 | 308 | 62 | at most 1,000 |
+| cell area | 306,544 um2 | 306,544 um2 | 310,105 um2 | 308,045 um2 | at most 310,703 um2 (derivative 310,759) |
+| power, sustained workload | 102.11 mW | 102.11 mW | 102.40 mW | 102.44 mW | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.324 ns | +0.323 ns | +0.266 ns | +0.256 ns in shift, +0.547 ns in func | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.092 ns | +0.031 ns | +0.031 ns | met |
+| registers' clock slew at tt | 139.8 ps | 140.9 ps | 147.33 ps | 146.6 ps | at most 150 ps |
+| clock-path slew at ss, flow | no pin over | no pin over | 0.650 ns | 0.576 ns | at most 0.40 ns, missed by the derivative |
+| static IR drop fed from the strap ends | 0.314% | 0.314% | 0.306% | 0.306% (5.508 and 5.448 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100% | 99.681%, 11 pieces short | 100.000% | 100% |
+| spares, share of placed cells | 1.81% | 1.69% of the routed cells | 1.80% at placement | 1.80% at placement | 1 to 2% |
+| worst register to a spare register | 217.1 um | 217.1 um | 198.3 um | 198.3 um | at most 250 um |
+| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 46.710 ns | 46.507 ns | 46.517 ns | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | rising-edge launch | 0.399 ns of slack | 1.740 ns of slack | 1.776 ns of slack | within the 40 ns budget |
+
+Closed: the derivative's trunk rule and its cell-area goal, with every
+sign-off check of the three configurations.
+
+Open, each in `signoff/pending` with its figure, cause and attempts:
+
+- The derivative's register skew (0.256 ns), port-register skew (0.158
+  ns) and power (102.44 mW) miss the targets of release 1.1, as the
+  base's do. The trunk hold routes the trunk differently from release
+  1.3: against release 1.3 the register skew rose by 10 ps, the
+  port-register skew by 29 ps and the power by 0.04 mW, with 246 fewer
+  hold cells and 2,060 um2 less cell area.
+- At ss the derivative's three root clock nets are over the constraints'
+  clock-path slew limit of 0.40 ns (0.576 ns at the loads of the root
+  split), where the base has none. The sign-off's timer does not hold
+  these pins to that limit and passes them: this row begins with
+  'tool:', and `make compact-final-timing`, which reads the slew slack
+  of each mode and corner, stands in for it. A second driver on each
+  such net, tried on the routed tree, left one pin over and took the
+  register skew to 0.334 ns (run trial-17), so it was not kept.
+- End-of-life margins, read in run trial-17 and not moved by the trunk
+  work: the registers' clock slew at tt (146.6 ps against 150 ps) is set
+  by the leaf slew limit of 0.23 ns at ss that the balance step keeps
+  when it takes a leaf buffer down for power; the shift setup (+0.256
+  ns) is the half-cycle path from `scan_in[3]`, 2 mm away on the south
+  edge, into the falling-edge `ring_out` register, which stands halfway
+  up the clock channel toward its leaf buffer.
 
 ## Release 1.3
 
@@ -210,7 +289,8 @@ once on a damaged input, which must fail. In clean clones with an empty
 HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
 20 minutes at ecbaa10 and 745436e beside sign-off runs; on the machine of
 runs trial-15 and trial-16 it took 8 minutes at 8bb3316 and 10 minutes at
-995466e, each beside a sign-off run.
+995466e, each beside a sign-off run, and 9 minutes at dca253b in run
+trial-17, beside the release build.
 
     make signoff
 
@@ -224,12 +304,12 @@ sources with the patches of `eco/` in `build/eco/src`), runs the same checks
 and `make ring-out-timing` on the changed database, and the sign-off of
 `signoff/tcm_decoder_eco.toml`. It took just under two hours on 12 cores in
 run trial-12, of which the two sign-off runs took 47 and 53 minutes, and
-69 minutes with the derivative in run trial-15 and 89 minutes in run
-trial-16, on another machine.
+69 minutes with the derivative in run trial-15, 89 minutes in run
+trial-16 and 77 minutes in run trial-17, on other machines.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
-trunk check last, which the derivative misses.
+trunk check last.
 
     make release
 
