@@ -91,10 +91,16 @@ module tcm_ring
   end
 
   // SNAPSHOT, CORE SIDE
+  // The acknowledge is 2'b01 for a request of 0 and 2'b10 for a request of
+  // 1, and the core reset clears it to 2'b00, which completes no exchange.
+  // It is set one cycle after the load, so a reset that falls on the load's
+  // edge while the counters clear leaves it at 2'b00.
   logic                  snapshot_request;
   logic                  snapshot_request_seen;
-  logic                  snapshot_ack;
+  logic [1:0]            snapshot_wanted;
+  logic [1:0]            snapshot_ack;
   logic                  snapshot_load;
+  logic                  snapshot_loaded;
   logic                  snapshot_clk;
   logic [COUNT_BITS-1:0] snapshot_hold;
 
@@ -105,13 +111,18 @@ module tcm_ring
     .q     (snapshot_request_seen)
   );
 
-  assign snapshot_load = settled && snapshot_request_seen != snapshot_ack;
+  assign snapshot_wanted = {snapshot_request_seen, !snapshot_request_seen};
+  assign snapshot_load = settled && !snapshot_loaded && snapshot_ack != snapshot_wanted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_ack <= 1'b0;
-    end else if (snapshot_load) begin
-      snapshot_ack <= !snapshot_ack;
+      snapshot_loaded <= 1'b0;
+      snapshot_ack <= 2'b00;
+    end else begin
+      snapshot_loaded <= snapshot_load;
+      if (snapshot_loaded) begin
+        snapshot_ack <= snapshot_wanted;
+      end
     end
   end
 
@@ -186,16 +197,28 @@ module tcm_ring
   end
 
   // SNAPSHOT, RING SIDE
+  // The acknowledge bits cross on their own. A load changes both and a reset
+  // clears one, so no skew between them can show the answer early.
   logic                  snapshot_asked;
-  logic                  snapshot_ack_seen;
+  logic [1:0]            snapshot_answer;
+  logic [1:0]            snapshot_ack_seen;
   logic [COUNT_BITS-1:0] shadow;
 
-  sync_bit u_snapshot_ack_sync (
+  sync_bit u_snapshot_ack0_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     (snapshot_ack),
-    .q     (snapshot_ack_seen)
+    .d     (snapshot_ack[0]),
+    .q     (snapshot_ack_seen[0])
   );
+
+  sync_bit u_snapshot_ack1_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (snapshot_ack[1]),
+    .q     (snapshot_ack_seen[1])
+  );
+
+  assign snapshot_answer = {snapshot_request, !snapshot_request};
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -205,7 +228,7 @@ module tcm_ring
     end else if (!snapshot_asked) begin
       snapshot_request <= !snapshot_request;
       snapshot_asked <= 1'b1;
-    end else if (snapshot_ack_seen == snapshot_request) begin
+    end else if (snapshot_ack_seen == snapshot_answer) begin
       shadow <= snapshot_hold;
       snapshot_request <= !snapshot_request;
     end

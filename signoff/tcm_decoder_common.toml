@@ -52,7 +52,7 @@ reason = "the SRAM view is typical only and characterized to 0.04 ns of input sl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.enable_ack", "u_ring.enable_request", "u_ring.snapshot_ack", "u_ring.snapshot_request"]
-reason = "toggle request and acknowledge of the enable and snapshot handshakes, each through a two-flop sync_bit"
+reason = "toggle requests of the enable and snapshot handshakes, the toggle acknowledge of the enable and the two bits of the snapshot acknowledge code, each through a two-flop sync_bit"
 
 [[crossing]]
 scheme = "reset"
@@ -71,7 +71,7 @@ reason = "in test mode the reset synchronizers are bypassed and the tester drive
 scheme = "qualified"
 from = ["u_ring.snapshot_hold", "u_ring.enable_hold"]
 to = ["u_ring.shadow", "u_ring.enables"]
-reason = "hold registers without reset, read only after the acknowledge toggle has crossed, and not changed again until the next request has crossed"
+reason = "hold registers without reset, read only after the acknowledge has crossed, and not changed again until the next request has crossed; the snapshot acknowledge is set a cycle after the load and a core reset clears it to a code that answers no request, so a load that a reset cuts is never read; a ring reset cannot cut the load of the enable hold register, because ring_rst_n changes at least 5 ns away from a rising edge of ring_clk"
 
 # SCAN
 [[inserted]]
