@@ -276,4 +276,33 @@ reset-check-broken: $(SIM_SRAM_MODEL)
 reset-check-netlist: $(SIM_NETLIST) $(SIM_SRAM_MODEL)
 	@$(call reset_check,$(SIM_NETLIST),$(SIM_DIR)/reset_check_netlist.log); exit $$status
 
+# SNAPSHOT AT A CORE RESET
+# The ring alone, with a core reset on the clk edge of a counter snapshot
+# load and the hold register taking partly cleared counters there; every
+# capture must be clean. The copy with the ring's acknowledge as before its
+# mend (tests/reset/snapshot_race_unmended.patch) must fail on such a capture.
+SNAPSHOT_RACE_RTL      := rtl/tcm_pkg.sv rtl/sync_bit.sv rtl/clock_gate.sv
+SNAPSHOT_RACE_UNMENDED := $(SIM_DIR)/unmended/tcm_ring.sv
+
+# $(call snapshot_race,RING,LOG) leaves the exit status in status.
+define snapshot_race
+$(POPPY_SIM) --top snapshot_race_tb $(SNAPSHOT_RACE_RTL) $(1) tests/reset/snapshot_race_tb.sv >$(2) 2>&1; \
+	status=$$?; grep -E '^(snapshot race|FAIL|ERROR|FATAL)' $(2) || tail -20 $(2)
+endef
+
+.PHONY: snapshot-race snapshot-race-unmended
+snapshot-race: $(SIM_SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)
+	@$(call snapshot_race,rtl/tcm_ring.sv,$(SIM_DIR)/snapshot_race.log); exit $$status
+
+snapshot-race-unmended: $(SIM_SRAM_MODEL)
+	@mkdir -p $(dir $(SNAPSHOT_RACE_UNMENDED))
+	cp rtl/tcm_ring.sv $(SNAPSHOT_RACE_UNMENDED)
+	patch -s -p1 -d $(dir $(SNAPSHOT_RACE_UNMENDED)) <tests/reset/snapshot_race_unmended.patch
+	@$(call snapshot_race,$(SNAPSHOT_RACE_UNMENDED),$(SIM_DIR)/snapshot_race_unmended.log); \
+	if [ $$status -eq 0 ]; then echo "the unmended ring passed the snapshot race"; exit 1; fi; \
+	grep -q '^FAIL .* is neither the counts from before the reset nor those since it' $(SIM_DIR)/snapshot_race_unmended.log || \
+		{ echo "the unmended ring failed, but not on a mixed capture"; exit 1; }; \
+	echo "the unmended ring failed as expected"
+
 .DEFAULT_GOAL := $(tools_default_goal)
