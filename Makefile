@@ -134,7 +134,8 @@ compact-test: eco-copy
 # lane one step at a time, after the views and the patched copy are made.
 # The lanes share no build folder.
 BASE_TEST_STEPS    := ci check-damaged check-spares-damaged margins scan-sim scan-sim-broken reset-check \
-                      reset-check-broken reset-check-netlist mutant-proofs function early
+                      reset-check-broken reset-check-netlist snapshot-race snapshot-race-unmended \
+                      mutant-proofs function early
 PATCHED_TEST_STEPS := eco-function compact-test compact-function
 TEST_STEPS         := $(BASE_TEST_STEPS) $(PATCHED_TEST_STEPS)
 
