@@ -185,17 +185,16 @@ drt: grt
 	@sed '/^Clock/,$$d' $(LAYOUT_DIR)/route.rpt
 
 # ROUTED REPAIR
-# Where the outline asks for it (the compact derivative), the routed design
-# is repaired once more, one mode and corner a session as the sign-off
-# times them. Each step is a stage of its own, INPUT:ACTION:MODE:CORNER:OUTPUT.
+# The routed design is repaired once more, one mode and corner a session as
+# the sign-off times them. Each step is a stage of its own, INPUT:ACTION:MODE:CORNER:OUTPUT.
 # First the clock tree's cells are sized for balance in shift at ss, where
 # every register is on clk. Then come setup and slew in func and in shift
 # at ss, and hold in shift and in func at ff. The shift step sees the slew
 # of the scan_en tree, which func holds constant.
-REPAIR_STEPS := $(if $(filter compact,$(OUTLINE)),route:balance:shift:slow:balanced \
+REPAIR_STEPS := route:balance:shift:slow:balanced \
                 balanced:repair:func:slow:repair_setup repair_setup:repair:shift:slow:repair_shift_setup \
-                repair_shift_setup:repair:shift:fast:repair_shift_hold repair_shift_hold:repair:func:fast:repaired)
-FINISH_INPUT := $(if $(REPAIR_STEPS),repaired,route)
+                repair_shift_setup:repair:shift:fast:repair_shift_hold repair_shift_hold:repair:func:fast:repaired
+FINISH_INPUT := repaired
 
 .PHONY: repair
 repair: drt

@@ -122,10 +122,23 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
-    -distance_between_buffers $clock_buffer_distance
+    -distance_between_buffers $clock_buffer_distance -sink_clustering_size $clock_leaf_fanout
 report_cts
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
+}
+
+# CLOCK MUX
+# The builder sizes the clock mux for its estimate of the ring tree's first
+# level. In the derivative it chose mux2_4 for two clkbuf_16 up to 383 um
+# away, which read 0.77 ns of slew at ss on the routed wires (run
+# trial-18), so the mux takes the largest size.
+foreach inst [clock_cells] {
+    if {[regexp {__mux2_[0-9]+$} [[$inst getMaster] getName]] &&
+        [[$inst getMaster] getName] ne $clock_mux_cell} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+        puts "clock mux [$inst getName] sized to $clock_mux_cell"
+    }
 }
 
 # ROOTS AT THE PINS

@@ -124,6 +124,37 @@ if {$action eq "repair" && $corner eq "slow"} {
     }
 }
 
+# PORT BUFFERS
+# The sign-off wants a buffer at every port that switches. The tree stage
+# leaves an input whose loads are all registers without one, and hold
+# repair before routing used to put a delay cell there. With hold repaired
+# on routed wires alone, nine data inputs of the derivative reached their
+# registers bare (run trial-18), so the first step buffers any such input.
+if {$action eq "repair" && $mode eq "func" && $corner eq "slow"} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+            [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_repeater [[$iterm getInst] getMaster]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            release_wire $net
+        }
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net
+        puts "port [$bterm getName] buffered"
+    }
+}
+
 # REPAIR
 # On the extracted wires of the corner that the sign-off times, hold is
 # padded only at the ends that miss the margin. A router whose repair keeps
@@ -133,7 +164,14 @@ if {[info exists ::env(ROUTED_HOLD_TCL)]} {
     source $::env(ROUTED_HOLD_TCL)
 }
 if {$action eq "repair" && $corner eq "slow"} {
+    # The timer gives no slew to a net that the constraints hold constant,
+    # but the sign-off checks it. test_mode is held in both modes, so its
+    # buffer tree is repaired with the case analysis lifted. In run trial-18
+    # a clkbuf_1 there drove a buf_12 at 1.31 ns of slew at ss.
+    set test_mode_level [dict get {func 0 shift 1} $mode]
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $routed_repair_margin -cap_margin $routed_repair_margin -case_ports
+    set_case_analysis $test_mode_level [get_ports test_mode]
     repair_timing -setup -skip_pin_swap
 } elseif {$action eq "repair"} {
     set_dont_use $hold_blocked_cells

@@ -10,7 +10,7 @@
 # the rest of the design in place, which gives them room for the rule, in
 # at most trunk_reroute_rounds rounds.
 #
-# Where the outline holds its trunk (trunk_hold, the compact derivative),
+# Where the outline holds its trunk (trunk_hold, both outlines),
 # every trunk net that keeps the rule is held by FIXED wires while the
 # tapered ones are routed again, so that the router can't move it out of
 # the way and taper it in turn. Without that hold the count of tapered nets

@@ -63,12 +63,14 @@ set macro_paths {
 # flops are swapped after the floorplan. The base core was fixed at RTL
 # freeze from the 48% rule on the netlist of run trial-02, in whole rows
 # and sites, and is never enlarged. The compact core is set by its die-area
-# goal, and its utilization follows from it. The compact outline repairs
-# its routed wires once more: it balances the clock tree there and repairs
-# hold there alone, so its clock tree and global route stages repair no
-# hold and it has no hold margin of theirs. It also holds its clock trunk:
-# once routed within the trunk rule, the trunk nets keep FIXED wires, which
-# later routing leaves in place (flow/route_steps.tcl).
+# goal, and its utilization follows from it. Both outlines repair their
+# routed wires once more: they balance the clock tree there and repair hold
+# there alone, so their clock tree and global route stages repair no hold.
+# Both hold their clock trunk: once routed within the trunk rule, the trunk
+# nets keep FIXED wires, which later routing leaves in place
+# (flow/route_steps.tcl). The base took these from the derivative after the
+# snapshot fix, when its own steps gave a register skew of 0.569 ns and 824
+# hold cells (0.421 ns and 43 with them, run trial-18).
 set arrangements {
     base {
         utilization 0.48
@@ -78,9 +80,8 @@ set arrangements {
         column {}
         clock_channel {P2H S1}
         east_pins band
-        routed_repair 0
-        trunk_hold 0
-        hold_margin 0.08
+        routed_repair 1
+        trunk_hold 1
     }
     compact {
         utilization 0.545
@@ -236,6 +237,7 @@ set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "const
 set clock_ports {clk ring_clk}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_mux_cell sky130_fd_sc_hd__mux2_8
 set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_inset 5.0        ;# um, root buffer above the core edge
@@ -254,7 +256,13 @@ set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 set clock_max_skew 0.15
 set clock_max_slew 0.23         ;# ns at ss_100C_1v60, some 140 ps at typical
 set clock_buffer_distance 800   ;# um
-set hold_margin [expr {[dict exists $arrangement hold_margin] ? [dict get $arrangement hold_margin] : ""}]
+# Left to itself, the builder fills leaves with up to 64 registers. After
+# the snapshot fix it built the base's tree two levels deeper (4.0 ns of
+# latency against 3.3 ns with 20 a leaf), and a leaf of the derivative
+# reached 31 ring registers down the clock channel at 157 ps of clock slew
+# at tt (run trial-18). Release 1.2's tree had 17 to 23 a leaf on its own.
+set clock_leaf_fanout 20
+set hold_margin 0.08             ;# ns, hold repair before routing, in the star tree's script alone
 # Hold repair pads with delay cells alone. With plain buffers allowed it
 # strings buf_1 cells, a few tens of ps each, into chains.
 set hold_blocked_cells {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*}
