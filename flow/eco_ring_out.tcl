@@ -73,7 +73,10 @@ proc nearest_pin {iterms point} {
 # head of that chain, next to the segment's register, so that the chain
 # carries the selected bit down to the port and the new register's data
 # net stays short. Every net of the chain after its first buffer must feed
-# only the next one, or other loads would see the new register's bit.
+# only the next one, or other loads would see the new register's bit. Where
+# a net of the chain also feeds other loads, the mux goes in below that net,
+# which keeps bit 0 for them (the base of run trial-18 shares a repair
+# buffer of bit 0 between the port and two other loads).
 proc signal_loads {net} {
     global diode_master
     set loads {}
@@ -95,14 +98,16 @@ set port_buffer [$port_driver getInst]
 set chain_head $port_buffer
 set segment_flop [[[[$chain_head findITerm A] getNet] getFirstOutput] getInst]
 set chain_length 1
+set branched 0
 while {[is_repeater [$segment_flop getMaster]]} {
-    set fanout [llength [signal_loads [[$chain_head findITerm A] getNet]]]
-    if {$fanout != 1} {
-        fail "the buffer chain of ring_out branches at [$chain_head getName] ($fanout loads)"
+    if {[llength [signal_loads [[$chain_head findITerm A] getNet]]] != 1} {
+        set branched 1
     }
-    set chain_head $segment_flop
-    incr chain_length
-    set segment_flop [[[[$chain_head findITerm A] getNet] getFirstOutput] getInst]
+    if {!$branched} {
+        set chain_head $segment_flop
+        incr chain_length
+    }
+    set segment_flop [[[[$segment_flop findITerm A] getNet] getFirstOutput] getInst]
 }
 if {![is_scan_flop [$segment_flop getMaster]] || ![string match *segment* [$segment_flop getName]]} {
     fail "the port buffer of ring_out is fed by [$segment_flop getName], not a segment register"
@@ -230,7 +235,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[[$load getMTerm] getName] eq "SCD"} {
             set first $load
         } elseif {[is_repeater [[$load getInst] getMaster]]} {
-            set net [[[$load getInst] findITerm X] getNet]
+            foreach output [[$load getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    set net [$output getNet]
+                }
+            }
         } else {
             fail "$scan_in_port\[$chain\] reaches [[$load getInst] getName] before a scan flop"
         }
