@@ -102,8 +102,8 @@ Ports
      - 1
      - south
      -
-     - ring clock, 10 MHz, high for 45 to 55 ns of each period,
-       asynchronous to ``clk``
+     - ring clock, period 100 ns to 16 ``clk`` periods (205 ns), high for
+       45 to 55 ns of each period, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -218,6 +218,7 @@ Input transfers
 
 A step is accepted at a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` must not wait for ``in_ready``.
+``in_valid`` may fall, and the step may change, before the step is accepted.
 ``in_ready`` is low during a core reset and until the core has received its
 first enable vector after it. Once the first step of a symbol has been
 accepted, ``in_ready`` stays high until its last step has been accepted, so a
@@ -236,8 +237,9 @@ Framing checks
 
 The input unit keeps one open symbol at most. Each accepted step goes through
 the checks below, in this order. A symbol that fails a check is dropped and
-counted once, and its later steps are accepted and ignored up to its end or
-the next start. The port number is checked before any per-port table is read.
+counted once in ``framing_errors`` of its port, unless the check names
+another counter, and its later steps are accepted and ignored up to its end
+or the next start. The port number is checked before any per-port table is read.
 
 1. A step with ``in_sos`` while a symbol is open closes that symbol. If the
    open symbol was enabled and had not failed, it is dropped and counted
@@ -266,7 +268,8 @@ Output transfers
 
 A word is taken at a rising edge of ``clk`` where ``out_valid`` and
 ``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` is
-low, the word, ``out_port`` and ``out_eos`` stay unchanged. ``out_valid`` does
+low, ``out_valid``, the word, ``out_port`` and ``out_eos`` stay unchanged
+until the word is taken or a core reset comes. ``out_valid`` does
 not wait for ``out_ready``. Symbols leave in the order in which they arrived,
 their words never interleave, and each symbol ends with one word that has
 ``out_eos`` high.
@@ -301,8 +304,9 @@ values from before the edge.
 ``ring_out`` is bit 0 of the segment, so bit 0 leaves first. In operation a
 register takes bit 0 at each falling edge of ``ring_clk`` and drives the
 port, so that sampled just before each rising edge ``ring_out`` carries bit 0
-as the segment held it since the last rising edge. In test mode ``ring_out``
-is bit 0 itself. Ports enable and disable at their next symbol start once
+as the segment held it since the last rising edge. In test mode, and in the
+base layout without the ring output change, ``ring_out`` is bit 0 itself and
+changes after the rising edge. Ports enable and disable at their next symbol start once
 the core has the new vector.
 
 Register map
@@ -351,9 +355,11 @@ Each exchange takes about four ``ring_clk`` periods, so that:
 
 - the core has the new enable vector at most 8 ``ring_clk`` periods after an
   update edge;
-- a capture holds every count taken more than 8 ``ring_clk`` periods before
-  its edge.
+- in operation, a capture holds every count taken more than 8 ``ring_clk``
+  periods before its edge (around a core reset, see Resets).
 
+A framing count is taken at most three cycles after the step that causes it
+is accepted, and a trellis count before the first word of its symbol leaves.
 Within these bounds the delay is not specified. Both exchanges run all the
 time, and the point of the round trip at which an update or capture edge
 falls depends on the phases of the two clocks since the last reset, which no
@@ -366,18 +372,17 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each asserts at once and is
-released through a synchronizer of two flops in its own domain.
+released through a synchronizer of two flops in its own domain. Each must stay
+low for at least 2 ns, and needs no clock edge while low.
 
 Core reset alone (``rst_n`` low, ``ring_rst_n`` high)
    Every symbol in the block is lost, uncounted. ``out_valid`` and
    ``in_ready`` go low at once. If a symbol was being sent, its remaining words
    are lost and no ``out_eos`` follows. Every counter is cleared. The ring keeps
-   its enable register and its counter shadow, so a capture during the reset
-   returns the counts from before it. After ``rst_n`` rises, the core takes no
-   part in either exchange for 64 cycles. It then asks for the enable vector
-   and raises ``in_ready`` once the vector has arrived, at most 64 cycles and
-   8 ``ring_clk`` periods after ``rst_n`` rises. The next captures then read the
-   cleared counters.
+   its enable register and its counter shadow. After ``rst_n`` rises, the core
+   takes no part in either exchange for 64 cycles. It then asks for the
+   enable vector and raises ``in_ready`` once the vector has arrived, at most
+   64 cycles and 8 ``ring_clk`` periods after ``rst_n`` rises.
 
    The rise comes at a fixed edge. The core's reset ends at the second rising
    edge of ``clk`` after ``rst_n`` rises, the wait takes the next 64 edges,
@@ -391,6 +396,12 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high)
    test mode the reset synchronizers are bypassed and the ring segment runs
    on ``clk``, so the request leaves at the 65th edge and ``in_ready`` goes
    high at the 72nd.
+
+   From the fall of ``rst_n`` until 64 cycles and 8 ``ring_clk`` periods after
+   its rise, a capture returns either a snapshot taken before the reset, which
+   holds every count taken more than 8 ``ring_clk`` periods before ``rst_n``
+   fell, or the counts since the reset. Later captures read the counts since
+   the reset.
 
 Ring reset alone (``ring_rst_n`` low, ``rst_n`` high)
    The segment, the enable register and the counter shadow are cleared.
