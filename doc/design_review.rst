@@ -35,10 +35,19 @@ First review
      - medium
      - Hold registers have no reset. After its reset the core fetches the
        enable vector and keeps ``in_ready`` low until it arrives. During a ring
-       reset the core keeps its last vector.
+       reset the core keeps its last vector. A core reset that falls on a load
+       of the counter hold register leaves the load unanswered, because the
+       core answers a cycle after the load and its reset clears the answer to
+       a code that answers no request, so the ring never takes that word. A
+       ring reset cannot fall on a load of the enable hold register, because
+       ``ring_rst_n`` changes at least 5 ns away from a rising edge of
+       ``ring_clk``.
      - bench run ``resets``: each reset alone mid-traffic, a capture and an
        update around the other domain's reset, a transfer in the first cycle
-       after each reset
+       after each reset. ``make snapshot-race``: a core reset in the time
+       step of a snapshot load, with a partly cleared word forced into the
+       hold register, after which every capture must be clean; the ring
+       before this fix must fail it
    * - R3. ``ring_rst_n`` rises and the master shifts from the next edge. The
        two-flop synchronizer ignores two edges, so every bit lands two places
        off.
@@ -137,12 +146,18 @@ Second review
        count.
      - medium
      - After its reset the core keeps both handshakes at their reset values
-       and the hold register unchanged for 64 cycles, more than four
-       ``ring_clk`` periods.
+       and the hold register unchanged for 64 cycles. With the two release
+       edges of its reset synchronizer that is at least 66 cycles after
+       ``rst_n`` rises, more than the four ``ring_clk`` periods (64 cycles at
+       the longest period) in which the ring copies a word answered before
+       the reset. A pulse that falls on the load itself leaves the load
+       unanswered.
      - bench run ``resets``: a short core reset during a snapshot, after which
        every capture must read a clean count. A zero-delay simulation can't
        show the mixed word itself, so the wait rests on the design rule and on
-       this sequence.
+       this sequence. ``make snapshot-race`` forces the word that a pulse on
+       the load leaves in the hold register, and every capture after it must
+       be clean
 
 Release 1.2 review
 ------------------

@@ -453,19 +453,77 @@ the free clock.
 The enable vector crosses into ``clk`` and the counter snapshot crosses into
 ``ring_clk`` by qualified handshakes. In each, a toggle request crosses
 through a two-flop ``sync_bit``, the receiver loads its hold register and
-toggles its acknowledge, and the acknowledge crosses back. The hold registers
-have no reset, so a reset of one side can't change data that the other side is
-sampling. Only the request and acknowledge flops are reset. After its reset
-the core waits 64 cycles before it takes part in either handshake, which is
-more than four ``ring_clk`` periods. By then the ring has seen the core's
-reset values, and a snapshot or enable transfer that was under way when the
-reset came has ended. Without the wait, a core that restarts the handshake
-while the ring is still sampling the hold register can give the ring a mixed
-word.
+answers, and the answer crosses back. The enable answer is a toggle. The
+snapshot answer is a code of two bits, 01 for a request of 0 and 10 for a
+request of 1, and each bit crosses through its own ``sync_bit``. A load
+changes both bits and a reset clears one, so skew between the two crossings
+never shows the answer early.
+
+The hold registers have no reset, so a reset of one side does not change a
+word that the other side is sampling. Only the request, answer and wait
+flops are reset. A core reset can still fall on the edge at which the core
+loads the snapshot, and since the counters clear at once, the hold register
+can then take some bits from the old counts and some from zero. The core
+therefore sets its answer one cycle after the load, and its reset clears the
+answer to 00, which answers no request. A load that a reset cuts is never
+answered, and the ring keeps its shadow until the core loads again after its
+wait. On the ring side a ring reset cannot fall on the load of the enable
+hold register, because ``ring_rst_n`` must change at least 5 ns away from a
+rising edge of ``ring_clk``. A ring reset that clears the enable answer only
+makes the core take the last vector again.
+
+After its reset the core waits 64 cycles before it takes part in either
+handshake. The ring takes a word at its third rising edge after an answer
+changes, or its fourth if a synchronizer flop goes metastable, which is at
+most 64 cycles at the longest ring period of 16 ``clk`` periods. With the
+two release edges of the reset synchronizer, the core's first load after a
+reset comes at the 67th edge of ``clk`` after ``rst_n`` rises, at least 66
+cycles later, so the ring has copied any word answered before the reset and
+has seen the core's reset values. Without the wait, a core that restarts the
+handshake while the ring is still sampling the hold register can give the
+ring a mixed word.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each is released through
 its own ``reset_sync`` of two flops. What each reset alone does is given in
 the interface specification.
+
+Each reset must stay low for at least 2 ns. In operation a pulse only has
+to clear the two flops of its synchronizer, which then hold their domain in
+reset until the second clock edge after the release, whether or not the
+clock runs meanwhile. A flop's least low pulse at ``RESET_B`` is 0.37 ns at
+ss_100C_1v60 for a sharp edge and grows with the slew. The buffers from the
+pin shorten a low pulse where their falling delay exceeds the rising one.
+We take the late derate (1.11) on the fall and the early one (0.95) on the
+rise. In the base of run trial-18, at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - cells from the pin
+     - their delays, rise and fall
+     - shortening
+     - slew at ``RESET_B``
+     - flop's least pulse
+     - pulse needed
+   * - ``rst_n``
+     - 12 buffers to the first stage
+     - 3.251 ns, 3.172 ns
+     - 0.43 ns
+     - 0.23 ns
+     - 0.70 ns
+     - 1.14 ns
+   * - ``ring_rst_n``
+     - 4 buffers and a delay cell
+     - 1.421 ns, 1.613 ns
+     - 0.44 ns
+     - 0.09 ns
+     - 0.49 ns
+     - 0.93 ns
+
+The 2 ns rule leaves about 0.85 ns for other layouts of the same paths. In
+test mode the synchronizers are bypassed and the tester drives both resets
+as timed inputs of the ``shift`` constraints.
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +671,16 @@ that face the band.
   clkbuf_4, clkbuf_8 and clkbuf_16, 0.23 ns of slew at the register pins
   (about 140 ps at typical, under the 150 ps limit) and at most 800 um
   between buffers.
+- In the base a leaf drives at most 20 registers. Left to itself, the
+  builder filled leaves with up to 64 after the snapshot fix and built a
+  tree two levels deeper, with 4.0 ns of latency against 3.3 ns (run
+  trial-18). Release 1.2's tree had 17 to 23 registers a leaf on its
+  own. The derivative leaves the size to the builder, because 20 gave it
+  a later tree (2.86 ns of mean arrival at the tree stage against 2.68 ns).
+- The clock mux takes the largest size, mux2_8. In the derivative the
+  builder chose mux2_4 for the ring tree's first level, two clkbuf_16 up
+  to 383 um away, and routed that net read 0.77 ns of slew at ss (run
+  trial-18).
 - The SRAM clock pins leave the clock net while the builder works and get
   a tree of their own: a root (clkbuf_16) at the foot of the clock channel
   drives a branch at the hub, at the foot of the band above the pin, for
@@ -662,12 +730,13 @@ Hold
   step of a few tens of picoseconds and chained them, so that in release
   1.0 1,026 of the 2,554 hold cells drove further hold cells. One delay
   cell covers a step of 0.2 to 0.5 ns at ff_n40C_1v95.
-- The hold margin is 0.08 ns on top of the constraints' 0.05 ns
-  uncertainty. Between the repair on global routes and the routed,
-  extracted design timed one corner a session, the worst hold slack at the
-  fast corner fell by 52 ps in release 1.0 and by 69 ps and 30 ps in two
-  layouts routed with the star tree of run trial-07. The margin covers the
-  largest of these with 10 ps to spare.
+- Hold is repaired on the routed wires alone, after the balance step, and
+  only where an end misses the 0.03 ns margin, in both outlines (see
+  Routing and repair under Compact derivative). Repaired on global routes,
+  the worst hold slack at the fast corner had fallen by up to 69 ps once
+  routed and extracted, which a margin of 0.08 ns covered at the cost of
+  468 hold cells in the base of release 1.2. The base now has 43 (run
+  trial-18).
 - The scan chains are ordered by clock group: within the slice of each
   chain the flops are taken group by group (behind one gate, behind the
   mux, or one group of free registers), each walked in columns. Neighbours
@@ -973,8 +1042,19 @@ Routing and repair
   at ff, each on
   its own extraction with every placed cell locked. A session with both
   corners had given the ring clock's mux the slow corner's latency at the
-  fast corner too and missed the removal check. The base's arrangement
-  has no repair steps, and its layout is that of release 1.2.
+  fast corner too and missed the removal check. The base takes the same
+  steps and holds its trunk in the same way.
+- The setup step in ``func`` first puts a buffer on each input whose
+  loads are all registers, because the sign-off wants a buffer at every
+  port that switches. The tree stage buffers only inputs that reach
+  logic, and the delay cells of hold repair before routing had stood on
+  the others. The step buffered 30 inputs of the base and 31 of the
+  derivative in run trial-18.
+- The same step repairs slew with the case analysis of ``test_mode``
+  lifted. The timer gives no slew to a net that the constraints hold
+  constant, and ``test_mode`` is held in both modes, so its buffer tree
+  was never repaired. In run trial-18 a clkbuf_1 in it drove a buf_12 at
+  1.31 ns of slew at ss, which the sign-off failed.
 - The setup step in ``func`` also moves a register that is the only load
   of its clock leaf and more than 200 um from the leaf's buffer halfway
   toward that buffer. Placement had put the synthesized ``ring_out``
