@@ -132,29 +132,7 @@ foreach inst [list $register $gate $select] {
 }
 
 # NETS TO JOIN
-# test_mode is taken where it selects the ring clock, and the clock from the
-# nearest register of the ring's clock.
-set clock_mux NULL
-set nets [list [[$block findBTerm ring_clk] getNet]]
-while {[llength $nets] > 0 && $clock_mux eq "NULL"} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {[regexp {__mux2_} [$master getName]]} {
-            set clock_mux [$iterm getInst]
-        } elseif {[is_repeater $master]} {
-            lappend nets [[[$iterm getInst] findITerm X] getNet]
-        }
-    }
-}
-if {$clock_mux eq "NULL"} {
-    fail "ring_clk reaches no clock mux"
-}
-set test_net [net_of $clock_mux S]
-
+# The clock comes from the nearest register of the ring's clock.
 set ring_clocks {}
 foreach inst [$block getInsts] {
     if {[is_spare $inst] || ![is_scan_flop [$inst getMaster]]} {
@@ -176,45 +154,58 @@ set clock_net [[nearest_pin $ring_clocks $register_point] getNet]
 # 0.48 ns too late for that at the slow corner. The register takes scan_en
 # instead from the net of that tree with the fewest buffers from the port
 # that has a pin within 100 um and the polarity of the port.
-set enable_net NULL
-set nets [list [list [[$block findBTerm $scan_enable_port] getNet] 0 0]]
-set depths [dict create]
-while {[llength $nets] > 0} {
-    set nets [lassign $nets entry]
-    lassign $entry net depth inverted
-    if {[dict exists $depths $net]} {
-        continue
-    }
-    if {!$inverted} {
-        dict set depths $net $depth
-    }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [is_repeater $master]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [list [$output getNet] [expr {$depth + 1}] \
-                        [expr {$inverted ^ [string match *inv* [$master getName]]}]]
+proc nearest_tree_net {port point} {
+    global block
+    set nets [list [list [[$block findBTerm $port] getNet] 0 0]]
+    set depths [dict create]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets entry]
+        lassign $entry net depth inverted
+        if {[dict exists $depths $net]} {
+            continue
+        }
+        if {!$inverted} {
+            dict set depths $net $depth
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [is_repeater $master]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] [expr {$depth + 1}] \
+                            [expr {$inverted ^ [string match *inv* [$master getName]]}]]
+                    }
                 }
             }
         }
     }
-}
-set best {}
-dict for {net depth} $depths {
-    set reach [distance [center [nearest_pin [$net getITerms] $register_point]] $register_point]
-    if {$reach > [dbu 100.0]} {
-        continue
+    set found NULL
+    set best {}
+    dict for {net depth} $depths {
+        set reach [distance [center [nearest_pin [$net getITerms] $point]] $point]
+        if {$reach > [dbu 100.0]} {
+            continue
+        }
+        if {$best eq "" || $depth < [lindex $best 0] || ($depth == [lindex $best 0] && $reach < [lindex $best 1])} {
+            set best [list $depth $reach]
+            set found $net
+        }
     }
-    if {$best eq "" || $depth < [lindex $best 0] || ($depth == [lindex $best 0] && $reach < [lindex $best 1])} {
-        set best [list $depth $reach]
-        set enable_net $net
+    if {$found eq "NULL"} {
+        fail "no net of the $port tree within 100 um of the spares"
     }
+    puts [format "%s: %s, %d buffers from the port, %.1f um away" $port [$found getName] \
+        [lindex $best 0] [microns [lindex $best 1]]]
+    return $found
 }
-if {$enable_net eq "NULL"} {
-    fail "no net of the scan_en tree within 100 um of [$register getName]"
-}
-puts [format "scan_en: %s, %d buffers from the port, %.1f um away" [$enable_net getName] {*}[lreplace $best 1 1 [microns [lindex $best 1]]]]
+set enable_net [nearest_tree_net $scan_enable_port $register_point]
+
+# test_mode is held constant in both modes, so the flow's timer gives its
+# nets no slew. Taken at the clock mux, 420 um from the spares, it reached
+# them at 1.65 ns at ss in run trial-18, so it too comes from the nearest
+# net of its tree.
+set test_net [nearest_tree_net test_mode $register_point]
+
 
 # The chain whose first flop is nearest takes the register at its head.
 set heads {}
