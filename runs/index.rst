@@ -378,6 +378,51 @@ area is standard-cell area without the SRAMs.
      - 0
      - 31,688
      - 308,045
+   * - trial-18, base, first build
+     - 93831a5
+     - the mended RTL with the flow of release 1.4: clk mean arrival 4.301
+       ns, register skew 0.542 ns; sign-off failed electrical (SRAM address
+       slew 1.009 ns), stopped in DRC
+     - -0.015 (flow)
+     - 0
+     - +0.092 (flow)
+     - 0
+     - 0
+     - 30,713
+     - not read
+   * - trial-18, base
+     - 3426d03
+     - leaves of 20 registers, routed repair and trunk hold; full sign-off
+       (SIGNOFF PASS) by ``make signoff``
+     - +0.497
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 30,007
+     - 303,185
+   * - trial-18, ECO
+     - 3426d03
+     - ECO on the new base; sign-off failed electrical (spare inputs on
+       ``test_mode`` at 1.646 ns); fixed in a656bd2
+     - +0.497
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 30,007
+     - 303,185
+   * - trial-18, compact
+     - 3426d03
+     - to GDS with leaves of 20 registers; sign-off's slack, electrical and
+       clock checks passed on a trial build; whole sign-off not run
+     - +0.308
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 31,401
+     - not read
 
 Records
 -------
@@ -414,11 +459,16 @@ Records
   place, the three attempts at the trunk rule, the flow's reports and slew,
   the end-of-life margins, and the sign-off and release runs of release
   1.4 at dca253b.
+- ``trial-18-release.rst``: the counter snapshot at a core reset, its
+  mend and test, the layout of the new netlist, and ``make signoff`` at
+  3426d03, which passed on the base and failed on the ECO.
 
-``signoff.csv`` holds the figures that the sign-off recorded in trial-17,
-for ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
-``tcm_decoder_compact``. The base's and the ECO's equal those of
-trial-12; the derivative's of trial-16 are in its history at commit
+``signoff.csv`` holds the figures that the sign-off recorded, for
+``tcm_decoder`` (the base) and ``tcm_decoder-eco`` in trial-18, the ECO's
+from its failing run at 3426d03, and for ``tcm_decoder_compact`` in
+trial-17, since its sign-off of trial-18 was not run. The base's and the
+ECO's of trial-17 equal those of trial-12, and all three of trial-17 are in
+its history at commit a656bd2; the derivative's of trial-16 are in its history at commit
 492ee28, those of trial-15 at commit a247d53 and those of trial-14 at
 commit 55d2664. Those of trial-09 are in its history at commit 2f96346,
 and those of trial-05 and trial-06 at commit f5925e1.

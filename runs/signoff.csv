@@ -1,32 +1,32 @@
 name,figure,value
 tcm_decoder,bench_msteps_per_s,71.26
-tcm_decoder,cell_area_um2,306544
+tcm_decoder,cell_area_um2,303185
 tcm_decoder,core_area_um2,6.48472e+06
 tcm_decoder,die_area_um2,6.63685e+06
-tcm_decoder,excepted_endpoints,864
+tcm_decoder,excepted_endpoints,866
 tcm_decoder,exceptions,11
-tcm_decoder,hold_slack_ns,0.092312
+tcm_decoder,hold_slack_ns,0.033258
 tcm_decoder,max_delays_ns,16.82
 tcm_decoder,period_ns,12.82
-tcm_decoder,power_mw,102.11
-tcm_decoder,setup_slack_ns,0.323531
-tcm_decoder,synth_cells,23172
-tcm_decoder,timed_endpoints,29641
-tcm_decoder,wire_length_um,1.52113e+06
+tcm_decoder,power_mw,102.147
+tcm_decoder,setup_slack_ns,0.497261
+tcm_decoder,synth_cells,23359
+tcm_decoder,timed_endpoints,29669
+tcm_decoder,wire_length_um,1.49312e+06
 tcm_decoder-eco,bench_msteps_per_s,71.26
-tcm_decoder-eco,cell_area_um2,306544
+tcm_decoder-eco,cell_area_um2,303185
 tcm_decoder-eco,core_area_um2,6.48472e+06
 tcm_decoder-eco,die_area_um2,6.63685e+06
-tcm_decoder-eco,excepted_endpoints,869
+tcm_decoder-eco,excepted_endpoints,871
 tcm_decoder-eco,exceptions,12
-tcm_decoder-eco,hold_slack_ns,0.092312
+tcm_decoder-eco,hold_slack_ns,0.033336
 tcm_decoder-eco,max_delays_ns,61.82
 tcm_decoder-eco,period_ns,12.82
-tcm_decoder-eco,power_mw,102.112
-tcm_decoder-eco,setup_slack_ns,0.322833
-tcm_decoder-eco,synth_cells,24863
-tcm_decoder-eco,timed_endpoints,29647
-tcm_decoder-eco,wire_length_um,1.52217e+06
+tcm_decoder-eco,power_mw,102.147
+tcm_decoder-eco,setup_slack_ns,0.497263
+tcm_decoder-eco,synth_cells,24801
+tcm_decoder-eco,timed_endpoints,29675
+tcm_decoder-eco,wire_length_um,1.49435e+06
 tcm_decoder_compact,bench_msteps_per_s,71.26
 tcm_decoder_compact,cell_area_um2,308045
 tcm_decoder_compact,core_area_um2,5.7047e+06
