@@ -8,7 +8,80 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of the compact derivative of release 1.4 with its macros and spare clusters named, run trial-17](runs/trial-17-compact.png)
+![Routed layout of the compact derivative of release 1.5 with its macros and spare clusters named, run trial-18](runs/trial-18-compact.png)
+
+## Release 1.5, not yet signed off
+
+Release 1.5 mends the counter
+snapshot at a core reset: a reset that fell on the `clk` edge at which the
+core loads the counter hold register could leave that register partly
+cleared, and since the reset also cleared the acknowledge, the ring took
+that word and every capture returned it until the core's next exchange.
+The acknowledge is now a two-bit code that the reset clears to a value
+that answers no request, set one cycle after the load (`rtl/tcm_ring.sv`,
+interface specification, section Resets, and plan, section Clocks, resets
+and modes). `make snapshot-race` shows the race on the ring alone and must
+pass, and `make snapshot-race-unmended` runs the same test on a copy of the
+ring from before the mend and must fail on a mixed capture. Both run in
+`make test`.
+
+The base, the ECO and the derivative are built from the mended RTL, so
+all three were laid out again. The new netlist moved the tree builder's
+choices, and the flow now gives it leaves of at most 20 registers and the
+clock mux at its largest size, repairs the base on its routed wires and
+holds its trunk as the derivative's, buffers inputs that reach registers
+bare, and repairs `test_mode`'s buffer tree. The ECO script now handles a
+shared buffer on `ring_out`'s bit 0 and inverters on a scan input. The run
+record of trial-18 gives the causes and the trials.
+
+In a clean clone of 3426d03 (run trial-18), `make signoff` rebuilt the base to GDS and gave **SIGNOFF
+PASS** on it, with every project script passing. The ECO's sign-off then
+failed its electrical check: the ECO had joined the spare gate and mux to
+`test_mode` at the clock mux, 420 um away, at 1.646 ns of slew at ss.
+Commit a656bd2 takes `test_mode` from the nearest net of its tree instead
+(97.6 um from the spares). The sign-off of that ECO was started and had not ended in this session, and the
+derivative's was not run: its layout at 3426d03
+passed the sign-off's electrical, clock and slack checks in a trial of the
+same settings. `make release` was not run, and the hand-off views were not
+written again. Release 1.4 (dca253b) stays the released block until then.
+
+The figures of release 1.5 below are those of run trial-18: the sign-off's
+for the base and for the ECO at 3426d03, and the flow's for the derivative.
+
+| figure | base 1.2 (trial-17) | base 1.5 | ECO 1.5 | compact 1.4 (trial-17) | compact 1.5 | target |
+|---|---|---|---|---|---|---|
+| clk mean arrival at ss | 3.222 ns | 3.456 ns | 3.457 ns | 3.072 ns | 3.320 ns | at most 3.2 ns, missed by all three |
+| register skew at ss | 0.282 ns | 0.421 ns | 0.421 ns | 0.256 ns | 0.451 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.246 ns | 0.158 ns | 0.264 ns | at most 0.10 ns, missed |
+| hold cells | 468 | 43 | 43 | 62 | 25 | at most 1,000 |
+| cell area | 306,544 um2 | 303,185 um2 | 303,185 um2 | 308,045 um2 | not measured | at most 310,703 um2 (derivative 310,759) |
+| power, sustained workload | 102.11 mW | 102.15 mW | 102.15 mW | 102.44 mW | not measured | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.324 ns | +0.497 ns | +0.497 ns | +0.256 ns in shift, +0.547 ns in func | +0.308 ns (sign-off slack check in a trial) | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.033 ns | +0.033 ns | +0.031 ns | +0.031 ns (same trial) | met |
+| registers' clock slew at tt | 139.8 ps | 145.2 ps | 145.2 ps | 146.6 ps | 142.9 ps (same trial) | at most 150 ps |
+| clock-path slew at ss, flow | no pin over | no pin over (+0.015 ns, a data pin) | no pin over | 0.576 ns | 0.447 ns | at most 0.40 ns, missed by the derivative |
+| static IR drop fed from the strap ends | 0.314% | 0.287% (4.997 and 5.164 mV) | not run | 0.306% | not run | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100.000% | 100.000% | 100.000% | 100.000% (same settings, trial) | 100% |
+| spares, share of placed cells | 1.81% | 1.80% | 1.72% of the routed cells | 1.80% | 1.80% | 1 to 2% |
+| worst register to a spare register | 217.1 um | 212.2 um | 212.2 um | 198.3 um | 202.6 um | at most 250 um |
+| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 1.284 ns | 46.555 ns | 46.517 ns | not run | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | rising-edge launch | rising-edge launch | 1.285 ns of slack | 1.776 ns of slack | not run | within the 40 ns budget |
+
+Open, each in `signoff/pending` with its figure, cause and attempts:
+
+- Every configuration misses the targets of release 1.1 for mean clock
+  arrival, register skew, port-register skew and power, and the
+  derivative now misses the mean arrival too (3.320 ns against 3.2 ns),
+  which it met in release 1.4. The snapshot fix changed synthesis well
+  beyond the ring, and the tree builder built deeper trees for the new
+  netlist. Of the leaf sizes tried on the base (16, 20, 24 and the
+  builder's own), 20 gave the least skew of the shallow trees, and in the
+  derivative it was the only size tried that kept the ring registers
+  within the sign-off's clock slew limit at tt.
+- At ss one of the derivative's gated trunk nets is over the constraints'
+  clock-path slew limit of 0.40 ns (0.447 ns at `clkbuf_4_0__f__00644_/A`),
+  which the sign-off's timer does not hold it to: a row that begins with
+  'tool:', with `make compact-final-timing` standing in.
 
 ## Release 1.4
 
@@ -277,7 +350,9 @@ The test command, which CI runs:
 It synthesizes, runs the layout flow through placement with the floorplan,
 spare and scan check, proves the placed netlist equal to the RTL, checks the
 constraint margins, simulates scan shift through every chain and the reset
-state in four-state logic, proves the three surviving mutants equal at their
+state in four-state logic, runs the snapshot test at a core reset on the
+ring and on its copy from before the mend, which must fail, proves the
+three surviving mutants equal at their
 units, runs the sign-off's function checks (lock, design, bench, coverage,
 mutants) and its early checks on the placed design, and the lock, design and
 bench checks of the ECO on its patched copy. Beside these, in a second lane,
@@ -290,7 +365,8 @@ HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
 20 minutes at ecbaa10 and 745436e beside sign-off runs; on the machine of
 runs trial-15 and trial-16 it took 8 minutes at 8bb3316 and 10 minutes at
 995466e, each beside a sign-off run, and 9 minutes at dca253b in run
-trial-17, beside the release build.
+trial-17, beside the release build, and 21 minutes at 3426d03 in run
+trial-18, beside its sign-off run.
 
     make signoff
 
