@@ -166,7 +166,10 @@ of the clock mux, some 420 um from the spares, and the flow's timer gives
 that constant net no slew, so its own report passed it. Commit a656bd2
 takes ``test_mode`` from the nearest net of its buffer tree, as the script
 already did for ``scan_en`` (net5890, 8 buffers from the port, 97.6 um
-from the spares). Its sign-off was started in the same clone and had not ended when this record was written.
+from the spares). ``make eco-signoff`` with that script in the same clone passed the
+project's checks and 28 checks of the sign-off, electrical among them
+(19 of 19 items), and its DRC had not finished when the session stopped,
+so the ECO is not signed off.
 
 The base's sign-off took 52 minutes, 47 of them in DRC, and the ECO's 48.
 The derivative's part of ``make signoff`` was not reached: the clean clone

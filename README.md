@@ -39,7 +39,8 @@ PASS** on it, with every project script passing. The ECO's sign-off then
 failed its electrical check: the ECO had joined the spare gate and mux to
 `test_mode` at the clock mux, 420 um away, at 1.646 ns of slew at ss.
 Commit a656bd2 takes `test_mode` from the nearest net of its tree instead
-(97.6 um from the spares). The sign-off of that ECO was started and had not ended in this session, and the
+(97.6 um from the spares). In the same clone that ECO's sign-off passed 28 checks, electrical among
+them, and its DRC had not finished when the session stopped, and the
 derivative's was not run: its layout at 3426d03
 passed the sign-off's electrical, clock and slack checks in a trial of the
 same settings. `make release` was not run, and the hand-off views were not
