@@ -19,25 +19,25 @@ tcm_decoder-eco,core_area_um2,6.48472e+06
 tcm_decoder-eco,die_area_um2,6.63685e+06
 tcm_decoder-eco,excepted_endpoints,871
 tcm_decoder-eco,exceptions,12
-tcm_decoder-eco,hold_slack_ns,0.033336
+tcm_decoder-eco,hold_slack_ns,0.033097
 tcm_decoder-eco,max_delays_ns,61.82
 tcm_decoder-eco,period_ns,12.82
 tcm_decoder-eco,power_mw,102.147
 tcm_decoder-eco,setup_slack_ns,0.497263
 tcm_decoder-eco,synth_cells,24801
 tcm_decoder-eco,timed_endpoints,29675
-tcm_decoder-eco,wire_length_um,1.49435e+06
+tcm_decoder-eco,wire_length_um,1.49405e+06
 tcm_decoder_compact,bench_msteps_per_s,71.26
-tcm_decoder_compact,cell_area_um2,308045
+tcm_decoder_compact,cell_area_um2,306755
 tcm_decoder_compact,core_area_um2,5.7047e+06
 tcm_decoder_compact,die_area_um2,5.84745e+06
-tcm_decoder_compact,excepted_endpoints,869
+tcm_decoder_compact,excepted_endpoints,871
 tcm_decoder_compact,exceptions,12
-tcm_decoder_compact,hold_slack_ns,0.030672
+tcm_decoder_compact,hold_slack_ns,0.031301
 tcm_decoder_compact,max_delays_ns,61.82
 tcm_decoder_compact,period_ns,12.82
-tcm_decoder_compact,power_mw,102.442
-tcm_decoder_compact,setup_slack_ns,0.256373
-tcm_decoder_compact,synth_cells,24863
-tcm_decoder_compact,timed_endpoints,29647
-tcm_decoder_compact,wire_length_um,1.47417e+06
+tcm_decoder_compact,power_mw,102.343
+tcm_decoder_compact,setup_slack_ns,0.307605
+tcm_decoder_compact,synth_cells,24801
+tcm_decoder_compact,timed_endpoints,29675
+tcm_decoder_compact,wire_length_um,1.45895e+06
