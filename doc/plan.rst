@@ -671,12 +671,13 @@ that face the band.
   clkbuf_4, clkbuf_8 and clkbuf_16, 0.23 ns of slew at the register pins
   (about 140 ps at typical, under the 150 ps limit) and at most 800 um
   between buffers.
-- In the base a leaf drives at most 20 registers. Left to itself, the
-  builder filled leaves with up to 64 after the snapshot fix and built a
-  tree two levels deeper, with 4.0 ns of latency against 3.3 ns (run
+- In both outlines a leaf drives at most 20 registers. Left to itself,
+  the builder filled leaves with up to 64 after the snapshot fix and built
+  the base's tree two levels deeper, with 4.0 ns of latency against 3.3 ns,
+  and in the derivative one leaf reached 31 ring registers down the clock
+  channel at 157 ps of clock slew at tt, over the 150 ps limit (run
   trial-18). Release 1.2's tree had 17 to 23 registers a leaf on its
-  own. The derivative leaves the size to the builder, because 20 gave it
-  a later tree (2.86 ns of mean arrival at the tree stage against 2.68 ns).
+  own.
 - The clock mux takes the largest size, mux2_8. In the derivative the
   builder chose mux2_4 for the ring tree's first level, two clkbuf_16 up
   to 383 um away, and routed that net read 0.77 ns of slew at ss (run
