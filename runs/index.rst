@@ -423,6 +423,38 @@ area is standard-cell area without the SRAMs.
      - 0
      - 31,401
      - not read
+   * - trial-19, base
+     - df09bd9
+     - release 1.5: ``make signoff`` in a clean clone, SIGNOFF PASS; the
+       same figures as trial-18
+     - +0.497
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 30,007
+     - 303,185
+   * - trial-19, ECO
+     - df09bd9
+     - release 1.5: spare inputs from the nearest nets of the
+       ``test_mode`` and ``scan_en`` trees; SIGNOFF PASS
+     - +0.497
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 30,007
+     - 303,185
+   * - trial-19, compact
+     - df09bd9
+     - release 1.5: SIGNOFF PASS, the layout of trial-18 built again
+     - +0.308
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 31,401
+     - 306,755
 
 Records
 -------
@@ -462,11 +494,14 @@ Records
 - ``trial-18-release.rst``: the counter snapshot at a core reset, its
   mend and test, the layout of the new netlist, and ``make signoff`` at
   3426d03, which passed on the base and failed on the ECO.
+- ``trial-19-release.rst``: ``make signoff``, the release runs and the
+  hand-off of release 1.5 at df09bd9, base, ECO and derivative.
 
 ``signoff.csv`` holds the figures that the sign-off recorded, for
-``tcm_decoder`` (the base) and ``tcm_decoder-eco`` in trial-18, the ECO's
-from its failing run at 3426d03, and for ``tcm_decoder_compact`` in
-trial-17, since its sign-off of trial-18 was not run. The base's and the
+``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
+``tcm_decoder_compact`` in trial-19. Those of trial-18, the base's and the
+ECO's from its failing run at 3426d03 with the derivative's of trial-17,
+are in its history at commit df09bd9. The base's and the
 ECO's of trial-17 equal those of trial-12, and all three of trial-17 are in
 its history at commit a656bd2; the derivative's of trial-16 are in its history at commit
 492ee28, those of trial-15 at commit a247d53 and those of trial-14 at
