@@ -8,9 +8,9 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of the compact derivative of release 1.5 with its macros and spare clusters named, run trial-18](runs/trial-18-compact.png)
+![Routed layout of the compact derivative of release 1.5 with its macros and spare clusters named, run trial-18, whose layout run trial-19 built again](runs/trial-18-compact.png)
 
-## Release 1.5, not yet signed off
+## Release 1.5
 
 Release 1.5 mends the counter
 snapshot at a core reset: a reset that fell on the `clk` edge at which the
@@ -30,43 +30,43 @@ all three were laid out again. The new netlist moved the tree builder's
 choices, and the flow now gives it leaves of at most 20 registers and the
 clock mux at its largest size, repairs the base on its routed wires and
 holds its trunk as the derivative's, buffers inputs that reach registers
-bare, and repairs `test_mode`'s buffer tree. The ECO script now handles a
-shared buffer on `ring_out`'s bit 0 and inverters on a scan input. The run
-record of trial-18 gives the causes and the trials.
+bare, and repairs `test_mode`'s buffer tree. The ECO script handles a
+shared buffer on `ring_out`'s bit 0 and inverters on a scan input, and
+takes `test_mode` and `scan_en` for its spare gates from the nearest net
+of their buffer trees. The run record of trial-18 gives the causes and
+the trials.
 
-In a clean clone of 3426d03 (run trial-18), `make signoff` rebuilt the base to GDS and gave **SIGNOFF
-PASS** on it, with every project script passing. The ECO's sign-off then
-failed its electrical check: the ECO had joined the spare gate and mux to
-`test_mode` at the clock mux, 420 um away, at 1.646 ns of slew at ss.
-Commit a656bd2 takes `test_mode` from the nearest net of its tree instead
-(97.6 um from the spares). In the same clone that ECO's sign-off passed 28 checks, electrical among
-them, and its DRC had not finished when the session stopped, and the
-derivative's was not run: its layout at 3426d03
-passed the sign-off's electrical, clock and slack checks in a trial of the
-same settings. `make release` was not run, and the hand-off views were not
-written again. Release 1.4 (dca253b) stays the released block until then.
-
-The figures of release 1.5 below are those of run trial-18: the sign-off's
-for the base and for the ECO at 3426d03, and the flow's for the derivative.
+Release 1.5 is commit df09bd9 (run trial-19). In a clean clone of it,
+`make signoff` rebuilt the base, the ECO and the derivative from the RTL
+to GDS and gave **SIGNOFF PASS** on all three, and every project script
+passed. `make release` in the same checkout passed all three against the
+record, and `make eco-handoff` and `make compact-handoff` wrote the
+hand-off views there, whose figures the integration notes give. Commits
+after df09bd9 change only documents, records and the pending rows. The base's figures equal those of its sign-off at
+3426d03 in run trial-18, and the derivative's layout draws the same
+picture as trial-18's.
 
 | figure | base 1.2 (trial-17) | base 1.5 | ECO 1.5 | compact 1.4 (trial-17) | compact 1.5 | target |
 |---|---|---|---|---|---|---|
 | clk mean arrival at ss | 3.222 ns | 3.456 ns | 3.457 ns | 3.072 ns | 3.320 ns | at most 3.2 ns, missed by all three |
 | register skew at ss | 0.282 ns | 0.421 ns | 0.421 ns | 0.256 ns | 0.451 ns | at most 0.15 ns, missed |
-| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.246 ns | 0.158 ns | 0.264 ns | at most 0.10 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.245 ns | 0.158 ns | 0.264 ns | at most 0.10 ns, missed |
 | hold cells | 468 | 43 | 43 | 62 | 25 | at most 1,000 |
-| cell area | 306,544 um2 | 303,185 um2 | 303,185 um2 | 308,045 um2 | not measured | at most 310,703 um2 (derivative 310,759) |
-| power, sustained workload | 102.11 mW | 102.15 mW | 102.15 mW | 102.44 mW | not measured | at most 101.5 mW, missed |
-| worst setup at ss, sign-off | +0.324 ns | +0.497 ns | +0.497 ns | +0.256 ns in shift, +0.547 ns in func | +0.308 ns (sign-off slack check in a trial) | met |
-| worst hold at ff, sign-off | +0.092 ns | +0.033 ns | +0.033 ns | +0.031 ns | +0.031 ns (same trial) | met |
-| registers' clock slew at tt | 139.8 ps | 145.2 ps | 145.2 ps | 146.6 ps | 142.9 ps (same trial) | at most 150 ps |
-| clock-path slew at ss, flow | no pin over | no pin over (+0.015 ns, a data pin) | no pin over | 0.576 ns | 0.447 ns | at most 0.40 ns, missed by the derivative |
-| static IR drop fed from the strap ends | 0.314% | 0.287% (4.997 and 5.164 mV) | not run | 0.306% | not run | 3% per rail |
-| trunk on met4/met5 at twice the width | 100% | 100.000% | 100.000% | 100.000% | 100.000% (same settings, trial) | 100% |
+| cell area | 306,544 um2 | 303,185 um2 | 303,185 um2 | 308,045 um2 | 306,755 um2 | at most 310,703 um2 (derivative 310,759) |
+| power, sustained workload | 102.11 mW | 102.15 mW | 102.15 mW | 102.44 mW | 102.34 mW | at most 101.5 mW, missed |
+| worst setup at ss, sign-off | +0.324 ns | +0.497 ns | +0.497 ns | +0.256 ns in shift, +0.547 ns in func | +0.308 ns in func, +2.381 ns in shift | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.033 ns | +0.033 ns | +0.031 ns | +0.031 ns | met |
+| registers' clock slew at tt | 139.8 ps | 145.2 ps | 145.2 ps | 146.6 ps | 142.9 ps | at most 150 ps |
+| clock-path slew at ss, flow | no pin over | no pin over (+0.015 ns, a data pin) | no pin over | 0.576 ns | 0.45 ns | at most 0.40 ns, missed by the derivative |
+| static IR drop fed from the strap ends | 0.314% | 0.287% (4.997 and 5.164 mV) | 0.287% (4.997 and 5.164 mV) | 0.306% | 0.304% (5.191 and 5.467 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100.000% | 100.000% | 100.000% | 100.000% | 100% |
 | spares, share of placed cells | 1.81% | 1.80% | 1.72% of the routed cells | 1.80% | 1.80% | 1 to 2% |
 | worst register to a spare register | 217.1 um | 212.2 um | 212.2 um | 198.3 um | 202.6 um | at most 250 um |
-| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 1.284 ns | 46.555 ns | 46.517 ns | not run | at least 40 ns |
-| latest `ring_out` change at ss, high 55 ns | rising-edge launch | rising-edge launch | 1.285 ns of slack | 1.776 ns of slack | not run | within the 40 ns budget |
+| earliest `ring_out` change at ff, high 45 ns | 1.363 ns | 1.284 ns | 46.563 ns | 46.517 ns | 46.515 ns | at least 40 ns |
+| latest `ring_out` change at ss, high 55 ns | rising-edge launch | rising-edge launch | 1.261 ns of slack | 1.776 ns of slack | 1.539 ns of slack | within the 40 ns budget |
+
+Closed: the counter snapshot at a core reset, with every sign-off check
+of the three configurations.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
@@ -79,10 +79,12 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   builder's own), 20 gave the least skew of the shallow trees, and in the
   derivative it was the only size tried that kept the ring registers
   within the sign-off's clock slew limit at tt.
-- At ss one of the derivative's gated trunk nets is over the constraints'
-  clock-path slew limit of 0.40 ns (0.447 ns at `clkbuf_4_0__f__00644_/A`),
-  which the sign-off's timer does not hold it to: a row that begins with
-  'tool:', with `make compact-final-timing` standing in.
+- At ss three of the derivative's clock nets are over the constraints'
+  clock-path slew limit of 0.40 ns (0.45 ns below the clock gate of the
+  counter hold register, 0.42 ns at the root of the ring segment's clock
+  and 0.41 ns in the `clk` tree), which the sign-off's timer does not
+  hold them to: a row that begins with 'tool:', tried again on this
+  layout, with `make compact-final-timing` standing in.
 
 ## Release 1.4
 
@@ -320,24 +322,25 @@ Open, each written up in the run records and the integration notes:
 
 ## Targets and results
 
-Figures of the base of release 1.2 in run trial-12; where the ECO differs,
-its figure follows.
+Figures of the base of release 1.5 in run trial-19; where the ECO differs,
+its figure follows. The derivative's are in the table of release 1.5
+above.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +0.324 ns (ECO +0.323 ns) | trial-12 |
-| hold, every mode and corner | met | worst hold slack +0.092 ns (ff_n40C_1v95; ECO +0.092 ns) | trial-12 |
-| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-12, bench `+test=workload` |
-| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-12 |
-| clock pin slew at typical | 150 ps | 139.8 ps (ECO 140.9 ps, at its new register) | trial-12 |
-| static IR drop | 3% per rail | 0.15% on VDD (2.63 mV), 0.18% on VSS (3.27 mV), an estimate on the SRAM's typical-only view | trial-12 |
-| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 44,684 um, 985 pin stubs of 469 um set aside | trial-12 |
-| utilization at the floorplan | 48% | 47.89% of the frozen core | trial-12 |
-| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-12 |
-| placed cells | about 35,000 | 28,568 standard cells at placement and 30,618 routed, spares included, with 47,276 taps (23,172 synthesized) | trial-12 |
-| RTL check, register by register | every register | 5,157 of 5,157 next states proved | trial-12 |
-| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-12 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | trial-12 |
+| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +0.497 ns (ECO +0.497 ns) | trial-19 |
+| hold, every mode and corner | met | worst hold slack +0.033 ns (ff_n40C_1v95; ECO +0.033 ns) | trial-19 |
+| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-19, bench `+test=workload` |
+| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-19 |
+| clock pin slew at typical | 150 ps | 145.2 ps (ECO 145.2 ps) | trial-19 |
+| static IR drop | 3% per rail | 0.13% on VDD (2.30 mV), 0.17% on VSS (3.10 mV) on the ECO, an estimate on the SRAM's typical-only view | trial-19 |
+| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 45,423 um, 1,046 pin stubs of 434 um set aside | trial-19 |
+| utilization at the floorplan | 48% | 47.91% of the frozen core | trial-19 |
+| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-19 |
+| placed cells | about 35,000 | 28,666 standard cells at placement and 30,007 routed, spares included, with 47,276 taps (23,359 synthesized) | trial-19 |
+| RTL check, register by register | every register | 5,161 of 5,161 next states proved (ECO 5,162 of 5,162) | trial-19 |
+| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-19 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | trial-19 |
 
 Run records, with the reports' lines and what was not checked, are in
 `runs/`. The sign-off's recorded figures are in `runs/signoff.csv`.
@@ -366,8 +369,9 @@ HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
 20 minutes at ecbaa10 and 745436e beside sign-off runs; on the machine of
 runs trial-15 and trial-16 it took 8 minutes at 8bb3316 and 10 minutes at
 995466e, each beside a sign-off run, and 9 minutes at dca253b in run
-trial-17, beside the release build, and 21 minutes at 3426d03 in run
-trial-18, beside its sign-off run.
+trial-17, beside the release build, 21 minutes at 3426d03 in run
+trial-18, beside its sign-off run, and 19 minutes at daa5f58 in run
+trial-19, beside a release run.
 
     make signoff
 
@@ -382,7 +386,9 @@ and `make ring-out-timing` on the changed database, and the sign-off of
 `signoff/tcm_decoder_eco.toml`. It took just under two hours on 12 cores in
 run trial-12, of which the two sign-off runs took 47 and 53 minutes, and
 69 minutes with the derivative in run trial-15, 89 minutes in run
-trial-16 and 77 minutes in run trial-17, on other machines.
+trial-16 and 77 minutes in run trial-17, on other machines, and 158
+minutes in run trial-19 with `LAYOUT_THREADS=12` and `SIGNOFF_CORES=10`,
+of which the three sign-off runs took 44, 42 and 36 minutes.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
