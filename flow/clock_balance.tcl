@@ -16,16 +16,20 @@ set balance_band 0.05           ;# ns either side of the mean, free
 set balance_ends 300            ;# registers at each end whose cells are tried
 set balance_candidates 24       ;# cells at each end of each group a round
 set balance_rounds 80
-set balance_leaf_slew $clock_max_slew
+set balance_leaf_slew 0.22      ;# ns at ss_100C_1v60, at a leaf buffer's registers
 set balance_trunk_slew [expr {0.85 * $clock_max_transition}]
 # A leaf buffer made smaller for power is held to the leaf slew limit
 # above, which keeps the registers' clock slew under the sign-off's 150 ps
-# at tt: at 0.30 ns at ss it read 189 ps there (run trial-16c). No change
-# may take the mean arrival, as measured here, over 3.12 ns: the clock
-# report has read up to 40 ps more than this step (run trial-16), against
-# a target of 3.2 ns.
+# at tt: at 0.30 ns at ss it read 189 ps there (run trial-16c), and at
+# the tree's own 0.23 ns a leaf of the derivative read 150.9 ps (run
+# trial-20). No change may take the mean arrival, as measured here, over
+# 3.17 ns, against a target of 3.2 ns: on the trees built on the
+# extraction forecast the clock report read within 15 ps of this step. At
+# 3.12 ns a base tree that started over it could not slow its early leaves
+# and kept 0.293 ns of register skew, against 0.220 ns at 3.17 ns (run
+# trial-20).
 set balance_downsize 1          ;# first try the leaf buffers at a smaller size
-set balance_mean_limit 3.12     ;# ns at ss_100C_1v60, mean arrival after a change
+set balance_mean_limit 3.17     ;# ns at ss_100C_1v60, mean arrival after a change
 
 # LATENCIES
 # Midway between the early and late arrival, as the clock report counts.

@@ -120,10 +120,20 @@ foreach iterm $macro_pins {
 # from the mean arrival and leave no room for skew spent on paths.
 set_placement_padding -masters $padded_masters -left 1 -right 1
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
     -distance_between_buffers $clock_buffer_distance -sink_clustering_size $clock_leaf_fanout
 report_cts
+
+# FORECAST
+# From here on the estimates foretell the slow corner's extraction. On the
+# plain estimates the trunk nets read 20 to 35% less capacitance than
+# routed and extracted, and the branches of a tree balanced on them drifted
+# up to 0.4 ns apart once routed (run trial-20). The tree itself is built on
+# the plain estimates: on the forecast the builder adds levels, and the
+# base's tree with 23 registers a leaf read 3.36 ns of mean arrival once
+# routed (run trial-20).
+set_extraction_rules_file [rc_rules max]
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
@@ -162,10 +172,10 @@ set root_point [list [$clock_pin xCenter] [expr {[$core yMin] + [dbu $clock_root
 # Routed and extracted, the builder's long nets read about a third more
 # capacitance than it estimated (the first net below the traceback gate:
 # 0.22 pF estimated, 0.30 pF extracted, 0.50 ns of slew at the slow
-# corner). A net above the leaves that is estimated over clock_net_load
-# gets a second driver of the same cell beside the first, which takes half
-# of the loads, cut along the longer side of their spread. Both halves keep
-# their level in the tree.
+# corner). A net above the leaves that the forecast puts over
+# clock_net_load gets a second driver of the same cell beside the first,
+# which takes half of the loads, cut along the longer side of their spread.
+# Both halves keep their level in the tree.
 estimate_parasitics -placement
 foreach net [trunk_nets] {
     set load [get_property [get_nets [$net getName]] capacitance]

@@ -82,6 +82,8 @@ set arrangements {
         east_pins band
         routed_repair 1
         trunk_hold 1
+        clock_leaf_fanout 24
+        clock_net_load 0.14
     }
     compact {
         utilization 0.545
@@ -93,6 +95,8 @@ set arrangements {
         east_pins opening
         routed_repair 1
         trunk_hold 1
+        clock_leaf_fanout 23
+        clock_net_load 0.18
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -251,17 +255,32 @@ set clock_balance_rounds 8
 set clock_max_transition 0.40   ;# ns, clock paths, as the constraints give
 set clock_branch_gap 500       ;# um, taps this close share a branch
 set clock_branch_reach 1300     ;# um, longest branch
-set clock_net_load 0.18         ;# pF estimated, most on a net above the leaves
 set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 set clock_max_skew 0.15
-set clock_max_slew 0.23         ;# ns at ss_100C_1v60, some 140 ps at typical
 set clock_buffer_distance 800   ;# um
-# Left to itself, the builder fills leaves with up to 64 registers. After
-# the snapshot fix it built the base's tree two levels deeper (4.0 ns of
-# latency against 3.3 ns with 20 a leaf), and a leaf of the derivative
-# reached 31 ring registers down the clock channel at 157 ps of clock slew
-# at tt (run trial-18). Release 1.2's tree had 17 to 23 a leaf on its own.
-set clock_leaf_fanout 20
+# Every level above the leaves is a clkbuf_16, and the leaves aim at 0.23
+# ns of slew at the register pins (some 145 ps at typical). Each outline
+# sets the registers a leaf and the forecast load over which a net above
+# the leaves gets a second driver. Left to itself, the builder fills
+# leaves with up to 64 registers and built the base's tree two levels
+# deeper (4.0 ns, run trial-18), and its depth jumps with the leaf size.
+# At the tree stage, with clkbuf_16 above the leaves and 0.23 ns, the base
+# read 3.18, 3.49, 3.14, 3.09, 3.41 and 3.97 ns of clk mean arrival with
+# 20, 22, 23, 24, 26 and 32 registers a leaf, and 3.36 ns with 20 and the
+# builder's sizes (run trial-20). The base takes 24. Once routed, its
+# nets split at 0.14 pF gave 3.146 ns and a register skew of 0.197 ns,
+# against 3.178 and 0.235 ns at 0.18 pF.
+# The derivative read 3.03, 2.94, 2.78 and 3.39 ns with 20, 22, 23 and 24
+# and takes 23. Once routed, its nets split at 0.18 pF gave a register
+# skew of 0.187 ns and 8.31 mW in the tree, against 0.248 ns and more
+# power at 0.14 pF. At 0.22 ns of slew, 20 a leaf gave 0.299 ns with
+# clkbuf_16 above the leaves and 0.363 ns with the builder's sizes (run
+# trial-20). Leaves of 31 ring registers had broken the clock slew limit
+# at tt (run trial-18).
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_slew 0.23         ;# ns at ss_100C_1v60
+set clock_leaf_fanout [dict get $arrangement clock_leaf_fanout]
+set clock_net_load [dict get $arrangement clock_net_load]      ;# pF by the extraction forecast
 set hold_margin 0.08             ;# ns, hold repair before routing, in the star tree's script alone
 # Hold repair pads with delay cells alone. With plain buffers allowed it
 # strings buf_1 cells, a few tens of ps each, into chains.
