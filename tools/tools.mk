@@ -306,3 +306,16 @@ snapshot-race-unmended: $(SIM_SRAM_MODEL)
 	echo "the unmended ring failed as expected"
 
 .DEFAULT_GOAL := $(tools_default_goal)
+
+# TREE SCAN
+# The clock tree of the placed design built once for each set of options
+# in TREE_SCAN, each taken back before the next, with the tree's own mean
+# arrival and spread on the plain estimates and on the forecast
+# (tools/tree_scan.tcl). It reads place.odb of LAYOUT_DIR and writes
+# only its log there; make compact-tree-scan scans the derivative.
+.PHONY: tree-scan
+tree-scan:
+	@test -n "$(TREE_SCAN)" || (echo "TREE_SCAN names no options"; exit 1)
+	@TREE_SCAN='$(TREE_SCAN)' $(PNR_EXE) -exit tools/tree_scan.tcl >$(LAYOUT_DIR)/tree_scan.log 2>&1 || \
+		(tail -20 $(LAYOUT_DIR)/tree_scan.log; exit 1)
+	@grep '^tree ' $(LAYOUT_DIR)/tree_scan.log
