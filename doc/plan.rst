@@ -668,16 +668,28 @@ that face the band.
 
 - The builder's tree reaches the registers, the four clock gates and the
   clock mux. It balances the gated branches against the free ones, with
-  clkbuf_4, clkbuf_8 and clkbuf_16, 0.23 ns of slew at the register pins
-  (about 140 ps at typical, under the 150 ps limit) and at most 800 um
-  between buffers.
-- In both outlines a leaf drives at most 20 registers. Left to itself,
-  the builder filled leaves with up to 64 after the snapshot fix and built
-  the base's tree two levels deeper, with 4.0 ns of latency against 3.3 ns,
-  and in the derivative one leaf reached 31 ring registers down the clock
-  channel at 157 ps of clock slew at tt, over the 150 ps limit (run
-  trial-18). Release 1.2's tree had 17 to 23 registers a leaf on its
-  own.
+  clkbuf_16 at every level above the leaves and clkbuf_4, clkbuf_8 or
+  clkbuf_16 at the leaves, 0.23 ns of slew at the register pins (about
+  145 ps at typical, under the 150 ps limit) and at most 800 um between
+  buffers. With the builder's own sizes above the leaves the base's tree
+  stage read 3.36 ns of clk mean arrival at ss, and 3.18 ns with clkbuf_16
+  (run trial-20).
+- The builder's depth jumps by a level from one leaf size to the next, and
+  left to itself it fills leaves with up to 64 registers and built the
+  base's tree two levels deeper after the snapshot fix (4.0 ns, run
+  trial-18). Each outline therefore names its leaf size, the one whose
+  tree came out earliest at the tree stage (``make tree-scan``): 24
+  registers in the base (3.09 ns) and 23 in the derivative (2.78 ns), run
+  trial-20. In the derivative one leaf of 31 ring registers had reached
+  157 ps of clock slew at tt (run trial-18).
+- The tree is built on the plain estimates, and from then on the stage's
+  estimates foretell the extraction of the slow corner (the kit's max
+  rules, as the routed repair and the sign-off extract). On the plain
+  estimates the routed trunk nets read 20 to 35% more capacitance than
+  the tree was built for, and its branches came out up to 0.35 ns apart
+  (register skew 0.41 ns in the base); with the forecast the repairs and
+  the balance see the routed wires, and the skew came to 0.20 ns. A tree
+  built on the forecast has a level more (3.36 ns, run trial-20).
 - The clock mux takes the largest size, mux2_8. In the derivative the
   builder chose mux2_4 for the ring tree's first level, two clkbuf_16 up
   to 383 um away, and routed that net read 0.77 ns of slew at ss (run
@@ -699,9 +711,13 @@ that face the band.
 - Routed and extracted, the builder's long nets read about a third more
   capacitance than it estimated. The first net below the traceback gate
   was estimated at 0.22 pF and extracted at 0.30 pF, with 0.50 ns of slew
-  at the slow corner. A net above the leaves estimated over 0.18 pF
-  therefore gets a second driver of the same cell beside the first, which
-  takes half of the loads, and both halves keep their level in the tree.
+  at the slow corner. A net above the leaves that the forecast puts over
+  0.14 pF in the base and 0.18 pF in the derivative therefore gets a
+  second driver of the same cell beside the first, which takes half of
+  the loads, and both halves keep their level in the tree. In the base
+  0.14 pF gave 3.146 ns and a register skew of 0.197 ns against 3.178 and
+  0.235 ns at 0.18 pF; in the derivative 0.18 pF gave 0.187 ns against
+  0.248 ns, with less power (run trial-20).
 - The repairs leave the tree's cells and the nets of the SRAM tree as they
   are.
 
@@ -1083,7 +1099,7 @@ Routing and repair
   lowers the squared excess beyond 50 ps of the mean, counted both over
   every register and over those off the clock mux (which keep their
   latency in ``func``), as long as the skew rises by no more than 10 ps
-  and the clock slew stays within 0.23 ns at a register and 0.34 ns on
+  and the clock slew stays within 0.22 ns at a register and 0.34 ns on
   the trunk. A second balance step on the rerouted tree predicted less
   skew but ended with more after the repairs (0.280 ns and 366 hold
   cells against 0.275 ns and 270, runs trial-15d and 15c), so there is
@@ -1095,8 +1111,12 @@ Routing and repair
   trial-15). Only clkbuf_8 is tried, because its input pin covers that of
   the clkbuf_16, so the leaf's input wire on the trunk stays as routed. A
   leaf keeps the smaller size where the slew at its registers stays
-  within the tree's leaf limit of 0.23 ns at ss, the skew does not rise
-  and the mean arrival, as the step measures it, stays within 3.12 ns.
+  within 0.22 ns at ss, the skew does not rise and the mean arrival, as
+  the step measures it, stays within 3.17 ns. At the tree's own 0.23 ns a
+  leaf of the derivative that the step had taken to clkbuf_8 read 150.9
+  ps at tt, over the sign-off's 150 ps, and at 3.12 ns the step could not
+  slow the early leaves of a base tree that started over that mean (run
+  trial-20).
   In run trial-16, 31 of the 206 clkbuf_16 leaves became clkbuf_8
   (trial-16g). With a limit of 0.30 ns, 147 did and the derivative's
   power fell to 101.89 mW, but the registers' clock slew at tt came to
