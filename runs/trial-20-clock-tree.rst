@@ -246,6 +246,18 @@ Routed trials of the derivative
      - 0.363 ns
      - 0.193 ns
      - not run
+   * - 20r
+     - as 20o, 0.22 pF (3 nets split against 8)
+     - 2.924 ns
+     - 0.353 ns
+     - 0.191 ns
+     - not run
+   * - 20s
+     - as 20o, 0.26 pF (1 net split)
+     - 2.926 ns
+     - 0.268 ns
+     - 0.154 ns
+     - not run
 
 ``repair_clock_tree -no_timing`` on the forecast moved the derivative's
 trees 0.35 to 0.5 ns later than the same trees on the forecast, at leaf
@@ -265,8 +277,11 @@ mW over release 1.4's 102.44 mW: its clock tree read 8.31 mW against
 8.17 mW in trial-19, 5.47 against 5.35 mW of it switching, with fewer
 clkbuf_16 (206 against 216) and more clkbuf_8. Of the trials, 20m had the
 least (102.46 mW), by taking more leaves down to clkbuf_8, which broke
-the clock slew at tt. Nothing tried here brings it under 102.44 mW with
-the clocks check passing.
+the clock slew at tt. Fewer split nets, which would save a clkbuf_16 each,
+left the register skew over release 1.4's 0.256 ns (20r, 20s; run after
+the release build had started, with its power not read). Nothing tried
+here brings the derivative under 102.44 mW with the clocks check passing
+and the skew within 0.256 ns.
 
 Not run: the whole sign-off on any trial (run trial-21 is the release
 build), gate-level simulation, and any trial of the derivative's power
