@@ -455,6 +455,61 @@ area is standard-cell area without the SRAMs.
      - 0
      - 31,401
      - 306,755
+   * - trial-20, base, trial 20k
+     - 4d98b0b with the tree stage and balance step edited
+     - from trial-19's placement to GDS: clkbuf_16 above leaves of 24,
+       forecast from the tree on, 3.146 ns, 0.197 ns of skew; sign-off's
+       power, clocks, slack and electrical groups passed
+     - +0.111
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 29,628
+     - not read
+   * - trial-20, compact, trial 20o
+     - 4d98b0b with the tree stage and balance step edited
+     - from trial-19's placement to GDS: leaves of 23, 2.812 ns, 0.187 ns
+       of skew, 102.50 mW; sign-off's power, clocks, slack and electrical
+       groups passed
+     - +0.228
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 31,222
+     - not read
+   * - trial-21, base
+     - 08a5e62
+     - release 1.6: ``make signoff`` in a clean clone, SIGNOFF PASS; the
+       figures of trial 20k
+     - +0.111
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 29,628
+     - 302,170
+   * - trial-21, ECO
+     - 08a5e62
+     - release 1.6: the same spares as release 1.5; SIGNOFF PASS
+     - +0.111
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 29,628
+     - 302,170
+   * - trial-21, compact
+     - 08a5e62
+     - release 1.6: SIGNOFF PASS; 2.812 ns, 0.187 ns of skew, 102.50 mW, the figures of trial 20o
+     - +0.228
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 31,222
+     - 306,099
 
 Records
 -------
@@ -496,10 +551,16 @@ Records
   3426d03, which passed on the base and failed on the ECO.
 - ``trial-19-release.rst``: ``make signoff``, the release runs and the
   hand-off of release 1.5 at df09bd9, base, ECO and derivative.
+- ``trial-20-clock-tree.rst``: why the clock trees of release 1.5 came
+  out later and more skewed, the builder's depth by leaf size, and the
+  routed trials of the base and the derivative.
+- ``trial-21-release.rst``: ``make signoff`` and the hand-off of release
+  1.6 at 08a5e62, base, ECO and derivative.
 
 ``signoff.csv`` holds the figures that the sign-off recorded, for
 ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
-``tcm_decoder_compact`` in trial-19. Those of trial-18, the base's and the
+``tcm_decoder_compact`` in trial-21. Those of trial-19 are in its history
+at commit 4d98b0b. Those of trial-18, the base's and the
 ECO's from its failing run at 3426d03 with the derivative's of trial-17,
 are in its history at commit df09bd9. The base's and the
 ECO's of trial-17 equal those of trial-12, and all three of trial-17 are in

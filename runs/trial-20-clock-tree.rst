@@ -273,9 +273,10 @@ registers, read the forecast from the tree on, and balance the routed tree
 within 3.17 ns of mean arrival and 0.22 ns of leaf slew. The base takes 24
 registers a leaf and splits nets over 0.14 pF (20k); the derivative takes
 23 and 0.18 pF (20o). The derivative's power in 20o, 102.50 mW, is 0.06
-mW over release 1.4's 102.44 mW: its clock tree read 8.31 mW against
-8.17 mW in trial-19, 5.47 against 5.35 mW of it switching, with fewer
-clkbuf_16 (206 against 216) and more clkbuf_8. Of the trials, 20m had the
+mW over release 1.4's 102.44 mW: its clock buffers drew 8.31 mW against
+8.17 mW in trial-19, 5.47 against 5.35 mW of it switching (the sums over
+the clock buffer instances of the sign-off's ``power/instances.tsv``),
+with fewer clkbuf_16 (206 against 216) and more clkbuf_8. Of the trials, 20m had the
 least (102.46 mW), by taking more leaves down to clkbuf_8, which broke
 the clock slew at tt. Fewer split nets, which would save a clkbuf_16 each,
 left the register skew over release 1.4's 0.256 ns (20r, 20s; run after
