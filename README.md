@@ -8,7 +8,94 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Routed layout of the compact derivative of release 1.5 with its macros and spare clusters named, run trial-18, whose layout run trial-19 built again](runs/trial-18-compact.png)
+![Clock tree of the compact derivative of release 1.6 with its macros named, run trial-21](runs/trial-21-compact-clock.png)
+
+## Release 1.6
+
+Release 1.6 builds the clock trees of release 1.5's netlist again. The
+trees that release 1.5 built for its mended netlist came out later and
+more skewed than release 1.4's in all three configurations, and the
+derivative missed the 3.2 ns mean arrival that it had met. The RTL with
+the snapshot mend, the constraints and every sign-off check and limit are
+those of release 1.5. The flow now:
+
+- builds every level above the leaves of clkbuf_16, and names the leaf
+  size of each outline, 24 registers in the base and 23 in the
+  derivative: the builder's depth jumps by a level from one leaf size to
+  the next, and these sizes gave the earliest trees at the tree stage
+  (`make tree-scan`);
+- reads estimates that foretell the slow corner's extraction from the
+  tree on, so that the split of heavy clock nets, the repairs and the
+  routed balance see the wires that routing gives; a net above the
+  leaves gets a second driver over 0.14 pF in the base and 0.18 pF in
+  the derivative;
+- lets the routed balance step slow early leaves up to 3.17 ns of mean
+  arrival (3.12 ns before, which a tree that starts over it could not
+  use), and holds the leaves that it resizes to 0.22 ns of slew at ss,
+  since at 0.23 ns a derivative leaf read 150.9 ps at tt.
+
+The run record of trial-20 gives the causes and the trials. No script or
+patch of an ECO became unused: the `ring_out` ECO of release 1.2 is built
+as before.
+
+Release 1.6 is commit 08a5e62 (run trial-21). In a clean clone of it,
+`make signoff` rebuilt the base, the ECO and the derivative from the RTL
+to GDS and gave **SIGNOFF PASS** on all three, and every project script
+passed. `make release` has not been run on this build, so the release bars of release 1.6 are not checked yet. `make eco-handoff` and `make compact-handoff` wrote the hand-off views in the same checkout, whose figures the integration notes give. Commits after 08a5e62 change only documents, records,
+the pending rows and `make tree-scan` (`tools/tree_scan.tcl`), which no
+build step runs.
+
+| figure | base 1.4 | base 1.5 | base 1.6 | ECO 1.4 | ECO 1.6 | compact 1.4 | compact 1.5 | compact 1.6 | target |
+|---|---|---|---|---|---|---|---|---|---|
+| clk mean arrival at ss | 3.222 ns | 3.456 ns | 3.146 ns | 3.224 ns | 3.146 ns | 3.072 ns | 3.320 ns | 2.812 ns | at most 3.2 ns, met by all three |
+| register skew at ss | 0.282 ns | 0.421 ns | 0.197 ns | 0.282 ns | 0.197 ns (sign-off 0.292 ns) | 0.256 ns | 0.451 ns | 0.187 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.117 ns | 0.180 ns | 0.118 ns (sign-off 0.204 ns) | 0.158 ns | 0.264 ns | 0.112 ns | at most 0.10 ns, missed |
+| power, sustained workload | 102.11 mW | 102.15 mW | 102.02 mW | 102.11 mW | 102.03 mW | 102.44 mW | 102.34 mW | 102.50 mW | at most 101.5 mW, missed |
+| hold cells | 468 | 43 | 54 | 468 | 54 | 62 | 25 | 39 | at most 1,000 |
+| cell area | 306,544 um2 | 303,185 um2 | 302,170 um2 | 306,544 um2 | 302,170 um2 | 308,045 um2 | 306,755 um2 | 306,099 um2 | at most 310,703 um2 (derivative 310,759) |
+| worst setup at ss, sign-off | +0.324 ns | +0.497 ns | +0.111 ns | +0.323 ns | +0.111 ns | +0.256 ns | +0.308 ns | +0.228 ns | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.033 ns | +0.031 ns | +0.092 ns | +0.031 ns | +0.031 ns | +0.031 ns | +0.035 ns | met |
+| registers' clock slew at tt | 139.8 ps | 145.2 ps | 141.0 ps | 140.9 ps | 141.0 ps | 146.6 ps | 142.9 ps | 149.7 ps | at most 150 ps |
+| static IR drop fed from the strap ends | 0.314% | 0.287% | 0.323% (5.026 and 5.819 mV) | 0.314% | 0.323% (5.026 and 5.819 mV) | 0.306% | 0.304% | 0.311% (5.225 and 5.592 mV) | 3% per rail |
+| trunk on met4/met5 at twice the width | 100% | 100.000% | 100.000% | 100% | 100.000% | 100.000% | 100.000% | 100.000% | 100% |
+
+The ECO's and the derivative's columns of release 1.4 are from run
+trial-17 and the issue of the regression; the ECO of release 1.4 is that
+of release 1.2.
+
+Met: every configuration is at or below release 1.4 on clk mean
+arrival, register skew and port-register skew by the clock report, all
+three meet the 3.2 ns mean arrival target of release 1.1, and the base
+and the ECO draw less power than in release 1.4.
+
+Open, each in `signoff/pending` with its figure, cause and attempts:
+
+- The derivative's power, 102.50 mW, is over release 1.4's 102.44 mW and
+  release 1.5's 102.34 mW: the clkbuf_16 levels and split nets that bring
+  its tree to 2.8 ns and its skew under release 1.4's cost about 0.15 mW
+  in the tree, and of the trials that kept the sign-off's clock slew at
+  tt and the skew within 0.256 ns, none drew less (run record of
+  trial-20). The issue that asked for this layout change stays open on
+  it.
+- Every configuration misses the targets of release 1.1 for register
+  skew (0.197 ns in the base and the ECO, 0.187 ns in the derivative),
+  port-register skew (0.117, 0.118 and 0.112 ns) and power (102.02,
+  102.03 and 102.50 mW against 101.5 mW).
+- The sign-off's own skew figures for the ECO count the falling-edge
+  register that launches `ring_out`, which the clock report leaves out,
+  and read 0.292 ns of register skew and 0.204 ns of port-register skew,
+  against release 1.4's 0.282 and 0.180 ns by the clock report; the
+  register sits 0.204 ns after the mean in `shift` (run record of
+  trial-21).
+- At ss one of the derivative's clock nets is over the constraints'
+  clock-path slew limit of 0.40 ns (0.481 ns on the second half of the
+  `clk` root net, at 4 pins), which the sign-off's timer does not hold
+  it to: a row that begins with 'tool:', tried again on this layout, with
+  `make compact-final-timing` standing in. The derivative's registers'
+  clock slew at tt is 149.7 ps at the sign-off, within its 150 ps limit
+  by 0.3 ps.
+- `make release` has not been run on release 1.6: run trial-21 ended
+  with `make signoff` and the hand-off.
 
 ## Release 1.5
 
@@ -322,25 +409,25 @@ Open, each written up in the run records and the integration notes:
 
 ## Targets and results
 
-Figures of the base of release 1.5 in run trial-19; where the ECO differs,
-its figure follows. The derivative's are in the table of release 1.5
+Figures of the base of release 1.6 in run trial-21; where the ECO differs,
+its figure follows. The derivative's are in the table of release 1.6
 above.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +0.497 ns (ECO +0.497 ns) | trial-19 |
-| hold, every mode and corner | met | worst hold slack +0.033 ns (ff_n40C_1v95; ECO +0.033 ns) | trial-19 |
-| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-19, bench `+test=workload` |
-| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over | trial-19 |
-| clock pin slew at typical | 150 ps | 145.2 ps (ECO 145.2 ps) | trial-19 |
-| static IR drop | 3% per rail | 0.13% on VDD (2.30 mV), 0.17% on VSS (3.10 mV) on the ECO, an estimate on the SRAM's typical-only view | trial-19 |
-| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 45,423 um, 1,046 pin stubs of 434 um set aside | trial-19 |
-| utilization at the floorplan | 48% | 47.91% of the frozen core | trial-19 |
-| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-19 |
-| placed cells | about 35,000 | 28,666 standard cells at placement and 30,007 routed, spares included, with 47,276 taps (23,359 synthesized) | trial-19 |
-| RTL check, register by register | every register | 5,161 of 5,161 next states proved (ECO 5,162 of 5,162) | trial-19 |
-| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-19 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | trial-19 |
+| core clock, ss_100C_1v60 with aged derates, both modes | 12.82 ns | worst setup slack +0.111 ns (ECO +0.111 ns) | trial-21 |
+| hold, every mode and corner | met | worst hold slack +0.031 ns (ff_n40C_1v95; ECO +0.031 ns) | trial-21 |
+| throughput, sustained 24-port workload | 49.2 M steps/s or more | 71.26 M steps/s | trial-21, bench `+test=workload` |
+| transitions at the slow corner | 0.75 ns data, 0.40 ns clock | no pin over (flow's timer, +0.012 ns) | trial-21 |
+| clock pin slew at typical | 150 ps | 141.0 ps (ECO 141.0 ps) | trial-21 |
+| static IR drop | 3% per rail | 0.15% on VDD (2.62 mV), 0.18% on VSS (3.25 mV) on the ECO, an estimate on the SRAM's typical-only view | trial-21 |
+| clock wiring above the leaf level on met4/met5 at double width | 100% | 100.000% of 45,104 um, 1,053 pin stubs of 409 um set aside | trial-21 |
+| utilization at the floorplan | 48% | 47.91% of the frozen core | trial-21 |
+| outline | 2:1, fixed at RTL freeze, die area at most 6,636,853 um2 | die 3641.82 x 1822.40 um, core 3601.34 x 1800.64 um | trial-21 |
+| placed cells | about 35,000 | 28,666 standard cells at placement and 29,628 routed, spares included, with 47,276 taps (23,359 synthesized) | trial-21 |
+| RTL check, register by register | every register | 5,161 of 5,161 next states proved (ECO 5,162 of 5,162) | trial-21 |
+| mutants caught | 87% overall, 70% in control logic | 93.3%, 95% | trial-21 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | trial-21 |
 
 Run records, with the reports' lines and what was not checked, are in
 `runs/`. The sign-off's recorded figures are in `runs/signoff.csv`.
@@ -370,8 +457,9 @@ HOME it took 18 minutes at 55d2664 with nothing else running, and 17 and
 runs trial-15 and trial-16 it took 8 minutes at 8bb3316 and 10 minutes at
 995466e, each beside a sign-off run, and 9 minutes at dca253b in run
 trial-17, beside the release build, 21 minutes at 3426d03 in run
-trial-18, beside its sign-off run, and 19 minutes at daa5f58 in run
-trial-19, beside a release run.
+trial-18, beside its sign-off run, 19 minutes at daa5f58 in run
+trial-19, beside a release run, and 16 minutes at 08a5e62 and at 21ae210
+in run trial-21, beside its sign-off run.
 
     make signoff
 
@@ -387,8 +475,9 @@ and `make ring-out-timing` on the changed database, and the sign-off of
 run trial-12, of which the two sign-off runs took 47 and 53 minutes, and
 69 minutes with the derivative in run trial-15, 89 minutes in run
 trial-16 and 77 minutes in run trial-17, on other machines, and 158
-minutes in run trial-19 with `LAYOUT_THREADS=12` and `SIGNOFF_CORES=10`,
-of which the three sign-off runs took 44, 42 and 36 minutes.
+minutes in run trial-19 and 139 minutes in run trial-21, each with
+`LAYOUT_THREADS=12` and `SIGNOFF_CORES=10`, of which the three sign-off
+runs took 44, 42 and 36 minutes and 36, 35 and 34 minutes.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
@@ -422,7 +511,10 @@ Other targets are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
 `density`, `equiv`, `mutant-proofs`, `clock-report`, `clock-picture`,
 `spare-picture`, `ir-ends`, `eco-copy`, `eco-synth`, `eco-final`,
 `eco-check` and `ring-out-timing-base`. `make cts CTS_SCRIPT=cts_star`
-builds the star tree in place of the builder's.
+builds the star tree in place of the builder's. `make tree-scan
+TREE_SCAN='NAME {OPTIONS} ...'` builds the clock tree of the placed design
+once for each set of options and prints its mean arrival and spread on the
+plain estimates and on the extraction forecast (`tools/tree_scan.tcl`).
 
 ## Tools
 
