@@ -48,8 +48,8 @@ build step runs.
 | figure | base 1.4 | base 1.5 | base 1.6 | ECO 1.4 | ECO 1.6 | compact 1.4 | compact 1.5 | compact 1.6 | target |
 |---|---|---|---|---|---|---|---|---|---|
 | clk mean arrival at ss | 3.222 ns | 3.456 ns | 3.146 ns | 3.224 ns | 3.146 ns | 3.072 ns | 3.320 ns | 2.812 ns | at most 3.2 ns, met by all three |
-| register skew at ss | 0.282 ns | 0.421 ns | 0.197 ns | 0.282 ns | 0.197 ns (sign-off 0.292 ns) | 0.256 ns | 0.451 ns | 0.187 ns | at most 0.15 ns, missed |
-| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.117 ns | 0.180 ns | 0.118 ns (sign-off 0.204 ns) | 0.158 ns | 0.264 ns | 0.112 ns | at most 0.10 ns, missed |
+| register skew at ss | 0.282 ns | 0.421 ns | 0.197 ns | 0.282 ns | 0.197 ns | 0.256 ns | 0.451 ns | 0.187 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.117 ns | 0.180 ns | 0.118 ns | 0.158 ns | 0.264 ns | 0.112 ns | at most 0.10 ns, missed |
 | power, sustained workload | 102.11 mW | 102.15 mW | 102.02 mW | 102.11 mW | 102.03 mW | 102.44 mW | 102.34 mW | 102.50 mW | at most 101.5 mW, missed |
 | hold cells | 468 | 43 | 54 | 468 | 54 | 62 | 25 | 39 | at most 1,000 |
 | cell area | 306,544 um2 | 303,185 um2 | 302,170 um2 | 306,544 um2 | 302,170 um2 | 308,045 um2 | 306,755 um2 | 306,099 um2 | at most 310,703 um2 (derivative 310,759) |
@@ -59,9 +59,17 @@ build step runs.
 | static IR drop fed from the strap ends | 0.314% | 0.287% | 0.323% (5.026 and 5.819 mV) | 0.314% | 0.323% (5.026 and 5.819 mV) | 0.306% | 0.304% | 0.311% (5.225 and 5.592 mV) | 3% per rail |
 | trunk on met4/met5 at twice the width | 100% | 100.000% | 100.000% | 100% | 100.000% | 100.000% | 100.000% | 100.000% | 100% |
 
-The ECO's and the derivative's columns of release 1.4 are from run
-trial-17 and the issue of the regression; the ECO of release 1.4 is that
-of release 1.2.
+The ECO's and the derivative's columns of release 1.4 are from the run
+records of trial-17 and, for the ECO, which release 1.4 took from release
+1.2, trial-12.
+
+The skews in the table are the clock report's, which leaves out the
+falling-edge register that launches `ring_out` in the ECO. The sign-off
+counts it: the ECO's worst port-register skew of `shift` at ss is
+0.204 ns at `spare_d3_sdfrtn/CLK_N`, against 0.223 ns at the same pin in
+release 1.2's ECO, which release 1.4 kept (run records of trial-21 and
+trial-12), and its register skew by the sign-off is 0.292 ns, a figure
+that the run record of release 1.2's ECO does not give.
 
 Met: every configuration is at or below release 1.4 on clk mean
 arrival, register skew and port-register skew by the clock report, all
@@ -75,18 +83,11 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   its tree to 2.8 ns and its skew under release 1.4's cost about 0.15 mW
   in the tree, and of the trials that kept the sign-off's clock slew at
   tt and the skew within 0.256 ns, none drew less (run record of
-  trial-20). The issue that asked for this layout change stays open on
-  it.
+  trial-20).
 - Every configuration misses the targets of release 1.1 for register
   skew (0.197 ns in the base and the ECO, 0.187 ns in the derivative),
   port-register skew (0.117, 0.118 and 0.112 ns) and power (102.02,
   102.03 and 102.50 mW against 101.5 mW).
-- The sign-off's own skew figures for the ECO count the falling-edge
-  register that launches `ring_out`, which the clock report leaves out,
-  and read 0.292 ns of register skew and 0.204 ns of port-register skew,
-  against release 1.4's 0.282 and 0.180 ns by the clock report; the
-  register sits 0.204 ns after the mean in `shift` (run record of
-  trial-21).
 - At ss one of the derivative's clock nets is over the constraints'
   clock-path slew limit of 0.40 ns (0.481 ns on the second half of the
   `clk` root net, at 4 pins), which the sign-off's timer does not hold
