@@ -29,6 +29,7 @@ set balance_trunk_slew [expr {0.85 * $clock_max_transition}]
 # and kept 0.293 ns of register skew, against 0.220 ns at 3.17 ns (run
 # trial-20).
 set balance_downsize 1          ;# first try the leaf buffers at a smaller size
+set balance_trunk_downsize $clock_trunk_downsize    ;# and then the buffers above them
 set balance_mean_limit 3.17     ;# ns at ss_100C_1v60, mean arrival after a change
 
 # LATENCIES
@@ -44,6 +45,22 @@ proc balance_latencies {pins} {
         lappend latencies [expr {($late + $early) / 2}]
     }
     return $latencies
+}
+
+# Clock slew at each register
+proc balance_register_slews {pins} {
+    return [lmap pin $pins {get_property $pin slew_max_rise}]
+}
+
+# Whether a register's clock slew has gone over both the leaf limit and
+# what it was before
+proc balance_slew_raised {pins before} {
+    foreach pin $pins old $before {
+        if {[get_property $pin slew_max_rise] > max($::balance_leaf_slew, $old)} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Skew, squared excess beyond the band, and mean of one group
@@ -255,7 +272,13 @@ proc balance_clock {clock} {
     # that its input wire on the trunk is kept: a clkbuf_16 becomes a
     # clkbuf_8. It keeps the smaller size where the slew at its registers
     # stays within the leaf limit, the skew does not rise and the mean
-    # arrival stays within its limit. The balance below starts from there.
+    # arrival stays within its limit. Where the outline asks for it, the
+    # buffers above the leaves are tried after them, held to the trunk slew
+    # limit at their loads, and none may take a register's clock slew over
+    # both the leaf limit and what it was: in the derivative, with the
+    # leaf limit alone on the registers, the ring leaf that sets the
+    # sign-off's clock slew at tt went from 149.7 to 150.15 ps (run
+    # trial-22). The balance below starts from there.
     set downsized 0
     if {$::balance_downsize} {
         set first {}
@@ -274,6 +297,9 @@ proc balance_clock {clock} {
         }
         set order [lsort -integer -index 1 [lsort -real -index 2 \
             [lmap inst [dict keys $first] {list $inst [dict get $depth $inst] [dict get $first $inst]}]]]
+        if {$::balance_trunk_downsize} {
+            set register_slews [balance_register_slews $pins]
+        }
         foreach entry $order {
             set inst [lindex $entry 0]
             set master [[$inst getMaster] getName]
@@ -287,7 +313,13 @@ proc balance_clock {clock} {
                 incr trials
                 swap_master $inst $option
                 lassign [balance_load_slew $inst] slew leaf
-                if {!$leaf || $slew > $::balance_leaf_slew || ![pin_covered $inst $old_master A]} {
+                if {!$leaf && !$::balance_trunk_downsize} {
+                    continue
+                }
+                if {$slew > ($leaf ? $::balance_leaf_slew : $::balance_trunk_slew) || ![pin_covered $inst $old_master A]} {
+                    continue
+                }
+                if {!$leaf && [balance_slew_raised $pins $register_slews]} {
                     continue
                 }
                 set trial [balance_latencies $pins]

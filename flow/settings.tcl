@@ -84,6 +84,7 @@ set arrangements {
         trunk_hold 1
         clock_leaf_fanout 24
         clock_net_load 0.14
+        clock_trunk_downsize 0
     }
     compact {
         utilization 0.545
@@ -97,6 +98,7 @@ set arrangements {
         trunk_hold 1
         clock_leaf_fanout 23
         clock_net_load 0.18
+        clock_trunk_downsize 1
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -281,6 +283,14 @@ set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_slew 0.23         ;# ns at ss_100C_1v60
 set clock_leaf_fanout [dict get $arrangement clock_leaf_fanout]
 set clock_net_load [dict get $arrangement clock_net_load]      ;# pF by the extraction forecast
+# Whether the routed balance step also tries the buffers above the leaves
+# at a smaller size for power (flow/clock_balance.tcl). In the derivative
+# it took 16 of them from clkbuf_16 to clkbuf_8 and the sign-off's power
+# from 102.50 to 102.44 mW, with the clock report at 0.246 ns of register
+# skew. In the base, whose mean arrival leaves less room under the step's
+# limit, the clock report read 0.288 ns against 0.197 ns without it (run
+# trial-22).
+set clock_trunk_downsize [dict get $arrangement clock_trunk_downsize]
 set hold_margin 0.08             ;# ns, hold repair before routing, in the star tree's script alone
 # Hold repair pads with delay cells alone. With plain buffers allowed it
 # strings buf_1 cells, a few tens of ps each, into chains.
