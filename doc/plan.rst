@@ -1117,6 +1117,18 @@ Routing and repair
   ps at tt, over the sign-off's 150 ps, and at 3.12 ns the step could not
   slow the early leaves of a base tree that started over that mean (run
   trial-20).
+  In the derivative the step then tries each buffer above the leaves at
+  the smaller clock buffers whose input pin covers its own, where the slew at
+  its loads stays within 0.34 ns and no register's clock slew goes over
+  both 0.22 ns and what it was; the ring leaf that sets the sign-off's
+  clock slew at tt stands over 0.22 ns at ss, and with the 0.22 ns limit
+  alone it read 150.15 ps there. It took 16 buffers above the leaves
+  from clkbuf_16 to clkbuf_8 and the derivative's power from 102.50 to 102.44 mW
+  (run trial-22). Their output wires are routed again, and the routed
+  tree read 0.246 ns of register skew against the 0.161 ns that the step
+  predicted. In the base the same pass predicted 0.159 ns and the routed
+  tree read 0.288 ns, over release 1.4's 0.282 ns, so the base keeps the
+  leaves alone.
   In run trial-16, 31 of the 206 clkbuf_16 leaves became clkbuf_8
   (trial-16g). With a limit of 0.30 ns, 147 did and the derivative's
   power fell to 101.89 mW, but the registers' clock slew at tt came to

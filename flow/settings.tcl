@@ -287,9 +287,8 @@ set clock_net_load [dict get $arrangement clock_net_load]      ;# pF by the extr
 # at a smaller size for power (flow/clock_balance.tcl). In the derivative
 # it took 16 of them from clkbuf_16 to clkbuf_8 and the sign-off's power
 # from 102.50 to 102.44 mW, with the clock report at 0.246 ns of register
-# skew. In the base, whose mean arrival leaves less room under the step's
-# limit, the clock report read 0.288 ns against 0.197 ns without it (run
-# trial-22).
+# skew. In the base the step predicted 0.159 ns with it and the clock
+# report read 0.288 ns, against 0.197 ns without it (run trial-22).
 set clock_trunk_downsize [dict get $arrangement clock_trunk_downsize]
 set hold_margin 0.08             ;# ns, hold repair before routing, in the star tree's script alone
 # Hold repair pads with delay cells alone. With plain buffers allowed it

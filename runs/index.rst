@@ -556,11 +556,16 @@ Records
   routed trials of the base and the derivative.
 - ``trial-21-release.rst``: ``make signoff`` and the hand-off of release
   1.6 at 08a5e62, base, ECO and derivative.
+- ``trial-22-release.rst``: the buffers above the leaves in the balance
+  step's power pass (trials 22a to 22d), and ``make signoff``, ``make
+  release`` and the hand-off of release 1.7 at 932e40b, base, ECO and
+  derivative.
 
 ``signoff.csv`` holds the figures that the sign-off recorded, for
 ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
-``tcm_decoder_compact`` in trial-21. Those of trial-19 are in its history
-at commit 4d98b0b. Those of trial-18, the base's and the
+``tcm_decoder_compact`` in trial-22; the base's and the ECO's equal those
+of trial-21, and the derivative's of trial-21 are in its history at
+commit 5321e00. Those of trial-19 are in its history at commit 4d98b0b. Those of trial-18, the base's and the
 ECO's from its failing run at 3426d03 with the derivative's of trial-17,
 are in its history at commit df09bd9. The base's and the
 ECO's of trial-17 equal those of trial-12, and all three of trial-17 are in

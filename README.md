@@ -8,11 +8,11 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Clock tree of the compact derivative of release 1.6 with its macros named, run trial-21](runs/trial-21-compact-clock.png)
+![Clock tree of the compact derivative of release 1.7 with its macros named, run trial-22](runs/trial-22-compact-clock.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 builds the clock trees of release 1.5's netlist again. The
+Release 1.7 builds the clock trees of release 1.5's netlist again. The
 trees that release 1.5 built for its mended netlist came out later and
 more skewed than release 1.4's in all three configurations, and the
 derivative missed the 3.2 ns mean arrival that it had met. The RTL with
@@ -32,71 +32,75 @@ those of release 1.5. The flow now:
 - lets the routed balance step slow early leaves up to 3.17 ns of mean
   arrival (3.12 ns before, which a tree that starts over it could not
   use), and holds the leaves that it resizes to 0.22 ns of slew at ss,
-  since at 0.23 ns a derivative leaf read 150.9 ps at tt.
+  since at 0.23 ns a derivative leaf read 150.9 ps at tt;
+- in the derivative alone, lets the balance step's power pass take
+  buffers above the leaves from clkbuf_16 to clkbuf_8 as well as leaves,
+  where no register's clock slew goes over both 0.22 ns and what it was
+  (`clock_trunk_downsize` in `flow/settings.tcl`). In the base the same
+  pass left 0.288 ns of register skew.
 
-The run record of trial-20 gives the causes and the trials. No script or
-patch of an ECO became unused: the `ring_out` ECO of release 1.2 is built
-as before.
+The run records of trial-20 and trial-22 give the causes and the trials.
+No script or patch of an ECO became unused: the `ring_out` ECO of release
+1.2 is built as before.
 
-Release 1.6 is commit 08a5e62 (run trial-21). In a clean clone of it,
+Release 1.7 is commit 932e40b (run trial-22). In a clean clone of it,
 `make signoff` rebuilt the base, the ECO and the derivative from the RTL
 to GDS and gave **SIGNOFF PASS** on all three, and every project script
-passed. `make release` has not been run on this build, so the release bars of release 1.6 are not checked yet. `make eco-handoff` and `make compact-handoff` wrote the hand-off views in the same checkout, whose figures the integration notes give. Commits after 08a5e62 change only documents, records,
-the pending rows and `make tree-scan` (`tools/tree_scan.tcl`), which no
-build step runs.
+passed. `make release` in the same checkout passed all three against the
+record, and `make
+eco-handoff` and `make compact-handoff` wrote the hand-off views there,
+whose figures the integration notes give. Commits after 932e40b change
+only documents, records, the pending rows and one comment in
+`flow/settings.tcl`. Release 1.6 (commit 08a5e62, run trial-21) had the
+same trees without the derivative's pass above the leaves; its base and
+ECO are release 1.7's, with the same recorded sign-off figures, and
+`make release` was never run on it.
 
-| figure | base 1.4 | base 1.5 | base 1.6 | ECO 1.4 | ECO 1.6 | compact 1.4 | compact 1.5 | compact 1.6 | target |
+| figure | base 1.4 | base 1.5 | base 1.7 | ECO 1.4 | ECO 1.7 | compact 1.4 | compact 1.5 | compact 1.7 | target |
 |---|---|---|---|---|---|---|---|---|---|
-| clk mean arrival at ss | 3.222 ns | 3.456 ns | 3.146 ns | 3.224 ns | 3.146 ns | 3.072 ns | 3.320 ns | 2.812 ns | at most 3.2 ns, met by all three |
-| register skew at ss | 0.282 ns | 0.421 ns | 0.197 ns | 0.282 ns | 0.197 ns | 0.256 ns | 0.451 ns | 0.187 ns | at most 0.15 ns, missed |
-| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.117 ns | 0.180 ns | 0.118 ns | 0.158 ns | 0.264 ns | 0.112 ns | at most 0.10 ns, missed |
-| power, sustained workload | 102.11 mW | 102.15 mW | 102.02 mW | 102.11 mW | 102.03 mW | 102.44 mW | 102.34 mW | 102.50 mW | at most 101.5 mW, missed |
-| hold cells | 468 | 43 | 54 | 468 | 54 | 62 | 25 | 39 | at most 1,000 |
-| cell area | 306,544 um2 | 303,185 um2 | 302,170 um2 | 306,544 um2 | 302,170 um2 | 308,045 um2 | 306,755 um2 | 306,099 um2 | at most 310,703 um2 (derivative 310,759) |
-| worst setup at ss, sign-off | +0.324 ns | +0.497 ns | +0.111 ns | +0.323 ns | +0.111 ns | +0.256 ns | +0.308 ns | +0.228 ns | met |
-| worst hold at ff, sign-off | +0.092 ns | +0.033 ns | +0.031 ns | +0.092 ns | +0.031 ns | +0.031 ns | +0.031 ns | +0.035 ns | met |
-| registers' clock slew at tt | 139.8 ps | 145.2 ps | 141.0 ps | 140.9 ps | 141.0 ps | 146.6 ps | 142.9 ps | 149.7 ps | at most 150 ps |
-| static IR drop fed from the strap ends | 0.314% | 0.287% | 0.323% (5.026 and 5.819 mV) | 0.314% | 0.323% (5.026 and 5.819 mV) | 0.306% | 0.304% | 0.311% (5.225 and 5.592 mV) | 3% per rail |
+| clk mean arrival at ss | 3.222 ns | 3.456 ns | 3.146 ns | 3.224 ns | 3.146 ns | 3.072 ns | 3.320 ns | 2.837 ns | at most 3.2 ns, met by all three |
+| register skew at ss | 0.282 ns | 0.421 ns | 0.197 ns | 0.282 ns | 0.197 ns | 0.256 ns | 0.451 ns | 0.246 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.181 ns | 0.246 ns | 0.117 ns | 0.180 ns | 0.118 ns | 0.158 ns | 0.264 ns | 0.129 ns | at most 0.10 ns, missed |
+| power, sustained workload | 102.11 mW | 102.15 mW | 102.02 mW | 102.11 mW | 102.03 mW | 102.44 mW | 102.34 mW | 102.44 mW (102.438) | at most 101.5 mW, missed |
+| hold cells | 468 | 43 | 54 | 468 | 54 | 62 | 25 | 33 | at most 1,000 |
+| cell area | 306,544 um2 | 303,185 um2 | 302,170 um2 | 306,544 um2 | 302,170 um2 | 308,045 um2 | 306,755 um2 | 305,926 um2 | at most 310,703 um2 (derivative 310,759) |
+| worst setup at ss, sign-off | +0.324 ns | +0.497 ns | +0.111 ns | +0.323 ns | +0.111 ns | +0.256 ns | +0.308 ns | +0.211 ns | met |
+| worst hold at ff, sign-off | +0.092 ns | +0.033 ns | +0.031 ns | +0.092 ns | +0.031 ns | +0.031 ns | +0.031 ns | +0.033 ns | met |
+| registers' clock slew at tt | 139.8 ps | 145.2 ps | 141.0 ps | 140.9 ps | 141.0 ps | 146.6 ps | 142.9 ps | 149.5 ps | at most 150 ps |
+| static IR drop fed from the strap ends | 0.314% | 0.287% | 0.323% (5.026 and 5.819 mV) | 0.314% | 0.323% (5.026 and 5.819 mV) | 0.306% | 0.304% | 0.310% (5.217 and 5.586 mV) | 3% per rail |
 | trunk on met4/met5 at twice the width | 100% | 100.000% | 100.000% | 100% | 100.000% | 100.000% | 100.000% | 100.000% | 100% |
 
 The ECO's and the derivative's columns of release 1.4 are from the run
 records of trial-17 and, for the ECO, which release 1.4 took from release
-1.2, trial-12.
+1.2, trial-12. Release 1.4's power is given to two decimals in its
+records, so the derivative's 102.438 mW is at that figure, not below it.
 
 The skews in the table are the clock report's, which leaves out the
 falling-edge register that launches `ring_out` in the ECO. The sign-off
 counts it: the ECO's worst port-register skew of `shift` at ss is
 0.204 ns at `spare_d3_sdfrtn/CLK_N`, against 0.223 ns at the same pin in
-release 1.2's ECO, which release 1.4 kept (run records of trial-21 and
+release 1.2's ECO, which release 1.4 kept (run records of trial-22 and
 trial-12), and its register skew by the sign-off is 0.292 ns, a figure
 that the run record of release 1.2's ECO does not give.
 
 Met: every configuration is at or below release 1.4 on clk mean
-arrival, register skew and port-register skew by the clock report, all
-three meet the 3.2 ns mean arrival target of release 1.1, and the base
-and the ECO draw less power than in release 1.4.
+arrival, register skew, port-register skew and power, and all three
+meet the 3.2 ns mean arrival target of release 1.1. The derivative
+meets them with little to spare: its power is at release 1.4's
+102.44 mW, its register skew 10 ps under release 1.4's 0.256 ns, and
+its registers' clock slew at tt 0.5 ps under the sign-off's 150 ps.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- The derivative's power, 102.50 mW, is over release 1.4's 102.44 mW and
-  release 1.5's 102.34 mW: the clkbuf_16 levels and split nets that bring
-  its tree to 2.8 ns and its skew under release 1.4's cost about 0.15 mW
-  in the tree, and of the trials that kept the sign-off's clock slew at
-  tt and the skew within 0.256 ns, none drew less (run record of
-  trial-20).
 - Every configuration misses the targets of release 1.1 for register
-  skew (0.197 ns in the base and the ECO, 0.187 ns in the derivative),
-  port-register skew (0.117, 0.118 and 0.112 ns) and power (102.02,
-  102.03 and 102.50 mW against 101.5 mW).
+  skew (0.197 ns in the base and the ECO, 0.246 ns in the derivative),
+  port-register skew (0.117, 0.118 and 0.129 ns) and power (102.02,
+  102.03 and 102.44 mW against 101.5 mW).
 - At ss one of the derivative's clock nets is over the constraints'
-  clock-path slew limit of 0.40 ns (0.481 ns on the second half of the
+  clock-path slew limit of 0.40 ns (0.482 ns on the second half of the
   `clk` root net, at 4 pins), which the sign-off's timer does not hold
   it to: a row that begins with 'tool:', tried again on this layout, with
-  `make compact-final-timing` standing in. The derivative's registers'
-  clock slew at tt is 149.7 ps at the sign-off, within its 150 ps limit
-  by 0.3 ps.
-- `make release` has not been run on release 1.6: run trial-21 ended
-  with `make signoff` and the hand-off.
+  `make compact-final-timing` standing in.
 
 ## Release 1.5
 
@@ -410,9 +414,10 @@ Open, each written up in the run records and the integration notes:
 
 ## Targets and results
 
-Figures of the base of release 1.6 in run trial-21; where the ECO differs,
-its figure follows. The derivative's are in the table of release 1.6
-above.
+Figures of the base of release 1.7 in run trial-21, whose sign-off
+figures run trial-22 recorded again from release 1.7's commit; where the
+ECO differs, its figure follows. The derivative's are in the table of
+release 1.7 above.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -459,8 +464,9 @@ runs trial-15 and trial-16 it took 8 minutes at 8bb3316 and 10 minutes at
 995466e, each beside a sign-off run, and 9 minutes at dca253b in run
 trial-17, beside the release build, 21 minutes at 3426d03 in run
 trial-18, beside its sign-off run, 19 minutes at daa5f58 in run
-trial-19, beside a release run, and 16 minutes at 08a5e62 and at 21ae210
-in run trial-21, beside its sign-off run.
+trial-19, beside a release run, 16 minutes at 08a5e62 and at 21ae210
+in run trial-21, beside its sign-off run, and 13 minutes at 932e40b in
+run trial-22, beside its release run.
 
     make signoff
 
@@ -478,7 +484,10 @@ run trial-12, of which the two sign-off runs took 47 and 53 minutes, and
 trial-16 and 77 minutes in run trial-17, on other machines, and 158
 minutes in run trial-19 and 139 minutes in run trial-21, each with
 `LAYOUT_THREADS=12` and `SIGNOFF_CORES=10`, of which the three sign-off
-runs took 44, 42 and 36 minutes and 36, 35 and 34 minutes.
+runs took 44, 42 and 36 minutes and 36, 35 and 34 minutes. On the
+machine of run trial-22 it took 82 minutes with `LAYOUT_THREADS=12` and
+`SIGNOFF_CORES=12`, the three sign-off runs ending with their DRC after
+22, 22 and 18 minutes, and `make release` 77 minutes after it.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
