@@ -297,6 +297,22 @@ final-timing: finish
 		echo "$$mode $$corner: $$(sed -n 1,5p $$report | tr '\n' ' ')"; \
 	done; done; rm -f $(LAYOUT_DIR)/logs/timing_*.failed; exit $$status
 
+# The slew check of the corner report must fail on the slow func
+# extraction with the capacitance of the clk root net, clknet_0_clk,
+# taken four times.
+.PHONY: final-timing-damaged
+final-timing-damaged: final-timing
+	@python3 flow/damage_spef.py $(LAYOUT_DIR)/timing/final_func_slow_slow.spef clknet_0_clk 4 \
+		$(LAYOUT_DIR)/timing/slew_damaged.spef
+	@REPORT_SPEF=$(LAYOUT_DIR)/timing/slew_damaged.spef REPORT_NAME=slew_damaged REPORT_MODE=func \
+		REPORT_CORNER=slow LAYOUT_THREADS=2 $(PNR_EXE) -exit flow/corner_report.tcl \
+		>$(LAYOUT_DIR)/logs/timing_slew_damaged.log 2>&1; \
+		status=$$?; rm -f $(LAYOUT_DIR)/timing/slew_damaged*; \
+		if [ $$status -eq 0 ]; then echo "the damaged copy passed the slew check"; exit 1; fi; \
+		grep -q '^ERROR: func slow: a pin is over its slew limit' $(LAYOUT_DIR)/logs/timing_slew_damaged.log || \
+			{ tail -5 $(LAYOUT_DIR)/logs/timing_slew_damaged.log; echo "the damaged copy failed for another reason"; exit 1; }; \
+		grep '^ERROR' $(LAYOUT_DIR)/logs/timing_slew_damaged.log; echo "the slew check failed on the damaged copy as it must"
+
 # CLOCK AND HOLD REPORT
 # Clock arrival, skew, clock cells and hold cells of the routed design at
 # each corner, read with the parasitics that final-timing extracts, then a
@@ -331,7 +347,7 @@ clock-summary-damaged: clock-report
 		fi; \
 	done; rm -rf $(LAYOUT_DIR)/clock/damaged; echo "the summary failed on each of three damaged reports"
 
-final: gds final-picture clock-picture spare-picture check-trunk check-trunk-damaged final-timing clock-report clock-summary-damaged
+final: gds final-picture clock-picture spare-picture check-trunk check-trunk-damaged final-timing final-timing-damaged clock-report clock-summary-damaged
 
 # SIGN-OFF
 # The base to GDS, the project's own checks on its routed netlist and the
@@ -460,7 +476,7 @@ compact-%: eco-copy
 # ring output timing of release 1.2 and the sign-off itself. The trunk
 # check and its damaged copy come last, after the sign-off, as in release
 # 1.3, when the derivative still missed the trunk rule.
-COMPACT_FINAL := gds final-picture clock-picture spare-picture final-timing clock-report clock-summary-damaged
+COMPACT_FINAL := gds final-picture clock-picture spare-picture final-timing final-timing-damaged clock-report clock-summary-damaged
 
 .PHONY: compact-signoff
 compact-signoff: eco-copy

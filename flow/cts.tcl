@@ -167,6 +167,51 @@ foreach port $clock_ports {
     }
 }
 set root_point [list [$clock_pin xCenter] [expr {[$core yMin] + [dbu $clock_root_inset]}]]
+set hub [list [$clock_pin xCenter] [expr {$band_low + [dbu $clock_root_inset]}]]
+
+proc pin_list {iterms} {
+    return [get_pins [lmap iterm $iterms {
+        string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+}
+
+proc place_at {point} {
+    return [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
+}
+
+# ROOT RELAYS
+# Where the arrangement asks for them, a root at the foot of the channel
+# that drives more than one cell drives only a relay at the hub, the foot
+# of the band above its pin, and the relay takes the root's loads, as the
+# SRAM tree's root drives its branches from there. Without it, in the
+# derivative the halves of the clk root net each ran the channel's height
+# and spread across the band, and the second read 0.307 pF and 0.482 ns of
+# slew at its loads at ss, over the constraints' clock-path limit of 0.40
+# ns (run trial-22). The rule on heavy clock nets below then splits the
+# relay's net, beside the relay, where its forecast calls for it.
+if {$clock_root_relay} {
+    foreach port $clock_ports {
+        set bterm [$block findBTerm $port]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set root [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_repeater [$root getMaster]]} {
+                continue
+            }
+            set output [$root findITerm X]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+            if {[llength $loads] < 2} {
+                continue
+            }
+            set relay [insert_buffer -buffer_cell $clock_root_buffer -load_pins [pin_list $loads] \
+                -location [place_at $hub] -buffer_name clock_root_relay -net_name clock_root_relay]
+            puts [format "clock root %s drives the relay %s at the hub for its %d loads" \
+                [$root getName] [$relay getName] [llength $loads]]
+        }
+    }
+}
 
 # HEAVY CLOCK NETS
 # Routed and extracted, the builder's long nets read about a third more
@@ -217,15 +262,6 @@ foreach net [trunk_nets] {
 # the band for each pair of neighbouring SRAM clock pins. Each branch drives
 # its pair's tap beside the pins, through a relay halfway where the tap is
 # further away than one buffer can drive within the clock slew limit.
-proc pin_list {iterms} {
-    return [get_pins [lmap iterm $iterms {
-        string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
-}
-
-proc place_at {point} {
-    return [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
-}
-
 set sram_net [odb::dbNet_create $block sram_clock]
 $sram_net setSigType CLOCK
 foreach iterm $macro_pins {
@@ -236,7 +272,6 @@ $sram_root setLocation {*}$root_point
 $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect $clk_net
 [$sram_root findITerm X] connect $sram_net
-set hub [list [$clock_pin xCenter] [expr {$band_low + [dbu $clock_root_inset]}]]
 set part 0
 foreach group [group_loads $macro_pins $clock_macro_gap] {
     set point [centroid $group]

@@ -85,6 +85,7 @@ set arrangements {
         clock_leaf_fanout 24
         clock_net_load 0.14
         clock_trunk_downsize 0
+        clock_root_relay 0
     }
     compact {
         utilization 0.545
@@ -99,6 +100,7 @@ set arrangements {
         clock_leaf_fanout 23
         clock_net_load 0.18
         clock_trunk_downsize 1
+        clock_root_relay 1
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -290,6 +292,11 @@ set clock_net_load [dict get $arrangement clock_net_load]      ;# pF by the extr
 # skew. In the base the step predicted 0.159 ns with it and the clock
 # report read 0.288 ns, against 0.197 ns without it (run trial-22).
 set clock_trunk_downsize [dict get $arrangement clock_trunk_downsize]
+# Whether a clock root at the foot of the channel drives a relay at the
+# foot of the band, which takes its loads (flow/cts.tcl). The derivative
+# needs it for the clock-path slew limit. The base, whose worst clock-path
+# slew at ss was within the limit without it, keeps its tree as it is.
+set clock_root_relay [dict get $arrangement clock_root_relay]
 set hold_margin 0.08             ;# ns, hold repair before routing, in the star tree's script alone
 # Hold repair pads with delay cells alone. With plain buffers allowed it
 # strings buf_1 cells, a few tens of ps each, into chains.
