@@ -124,6 +124,56 @@ if {$action eq "repair" && $corner eq "slow"} {
     }
 }
 
+# FAR LEAVES
+# A leaf buffer of the tree stands in the band, and its registers may lie
+# outside it, in the clock channel. In the derivative with its root relay
+# a ring leaf 250 um above its 22 registers gave them 155 ps of clock slew
+# at tt, over the sign-off's 150 ps. A leaf buffer of more than one
+# register whose registers read more than the leaf slew limit at ss moves
+# halfway toward their centroid, as a far register does toward its
+# buffer above, and its nets are routed again. Moved all the way, such
+# leaves made their registers earlier and the derivative's port-register
+# skew in shift rose from 0.092 to 0.184 ns (run trial-23).
+if {$action eq "repair" && $corner eq "slow"} {
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || ![is_repeater [[$driver getInst] getMaster]]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+        set registers 1
+        set worst 0.0
+        foreach iterm $loads {
+            set master [[$iterm getInst] getMaster]
+            if {![is_flop $master] && ![is_scan_flop $master]} {
+                set registers 0
+                break
+            }
+            set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {!$registers || [llength $loads] < 2 || $worst <= $clock_max_slew} {
+            continue
+        }
+        set buffer [$driver getInst]
+        lassign [centroid $loads] cx cy
+        set x [expr {([[$buffer getBBox] xCenter] + $cx) / 2}]
+        set y [expr {([[$buffer getBBox] yCenter] + $cy) / 2}]
+        set width [[$buffer getMaster] getWidth]
+        puts [format "far leaf: %s at %.3f ns moves %.0f um toward the centroid of its %d registers" \
+            [$buffer getName] $worst [microns [expr {abs($x - [[$buffer getBBox] xCenter]) + abs($y - [[$buffer getBBox] yCenter])}]] \
+            [llength $loads]]
+        foreach iterm [$buffer getITerms] {
+            set moved_net [$iterm getNet]
+            if {$moved_net ne "NULL" && ![$moved_net isSpecial] && [$moved_net getWire] ne "NULL"} {
+                release_wire $moved_net
+            }
+        }
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation [expr {$x - $width / 2}] $y
+    }
+}
+
 # PORT BUFFERS
 # The sign-off wants a buffer at every port that switches. The tree stage
 # leaves an input whose loads are all registers without one, and hold
