@@ -718,8 +718,21 @@ that face the band.
   0.14 pF gave 3.146 ns and a register skew of 0.197 ns against 3.178 and
   0.235 ns at 0.18 pF; in the derivative 0.18 pF gave 0.187 ns against
   0.248 ns, with less power (run trial-20).
+- In the derivative the root of ``clk`` at the foot of the channel drives
+  only a relay (clkbuf_16) at the hub, which takes the root's loads, as the
+  SRAM tree's root drives its branches from there; the rule above then
+  splits the relay's net beside it. Split at the foot of the channel
+  instead, each half of the root net ran the channel's height before
+  spreading across the band, and the second read 0.307 pF and 0.482 ns of
+  slew at its loads at ss, over the 0.40 ns clock-path limit (run
+  trial-22). With the relay the worst clock-path pin read 0.364 ns (run
+  trial-23). The base keeps its root as it is, within the limit.
 - The repairs leave the tree's cells and the nets of the SRAM tree as they
-  are.
+  are. The routed repair moves a leaf buffer of more than one register
+  whose registers read more than the leaf slew limit of 0.23 ns at ss
+  halfway toward their centroid: a ring leaf at the foot of the band,
+  250 um above its registers in the clock channel, gave them 155 ps of
+  clock slew at tt, over the sign-off's 150 ps (run trial-23).
 
 The SRAM branches set the stage length. At ss_100C_1v60, clkbuf_16 gives
 an output transition of about 0.04 + 1.45 ns/pF times its load, so the

@@ -560,12 +560,18 @@ Records
   step's power pass (trials 22a to 22d), and ``make signoff``, ``make
   release`` and the hand-off of release 1.7 at 932e40b, base, ECO and
   derivative.
+- ``trial-23-release.rst``: the derivative's clock-path slew, its cause,
+  the root relay and the moves of far leaves (trials 23a to 23d), the
+  flow's slew check, and ``make signoff`` at 5a156a8, which passed on
+  the base and the ECO.
 
 ``signoff.csv`` holds the figures that the sign-off recorded, for
 ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
-``tcm_decoder_compact`` in trial-22; the base's and the ECO's equal those
-of trial-21, and the derivative's of trial-21 are in its history at
-commit 5321e00. Those of trial-19 are in its history at commit 4d98b0b. Those of trial-18, the base's and the
+``tcm_decoder_compact``: the base's and the ECO's, which trial-23
+recorded again with the same values as trial-22, and the derivative's of
+trial-22 (release 1.7), since its sign-off in trial-23 had not ended when
+the record was written. The derivative's of trial-21 are in its history
+at commit 5321e00. Those of trial-19 are in its history at commit 4d98b0b. Those of trial-18, the base's and the
 ECO's from its failing run at 3426d03 with the derivative's of trial-17,
 are in its history at commit df09bd9. The base's and the
 ECO's of trial-17 equal those of trial-12, and all three of trial-17 are in

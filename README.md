@@ -8,7 +8,85 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Clock tree of the compact derivative of release 1.7 with its macros named, run trial-22](runs/trial-22-compact-clock.png)
+![Clock tree of the compact derivative of release 1.8 with its macros named, run trial-23](runs/trial-23-compact-clock.png)
+
+## Release 1.8
+
+Release 1.8 brings the derivative's clock tree within the constraints'
+clock-path slew limit of 0.40 ns at ss_100C_1v60. In release 1.7 four
+pins on the second half of the derivative's `clk` root net were over it,
+at up to 0.482 ns (`clkbuf_leaf_0_clk/A`): each half of the root net ran
+the clock channel's height from the root at its foot before it spread
+across the band. The RTL, the constraints and every sign-off check and
+limit are those of release 1.7. The flow now:
+
+- in the derivative alone (`clock_root_relay` in `flow/settings.tcl`),
+  has the `clk` root at the foot of the clock channel drive only a relay
+  at the foot of the band, which takes the root's loads; the rule on
+  heavy clock nets then splits the relay's net beside it. The worst
+  clock-path pin at ss is 0.364 ns;
+- in the routed repair, moves a leaf buffer of more than one register
+  whose registers read more than the leaf slew limit of 0.23 ns at ss
+  halfway toward them, and routes its nets again. With the relay, a ring
+  leaf 250 um above its registers had read 155 ps at tt, over the
+  sign-off's 150 ps. The rule moved three leaves of the derivative and
+  none of the base;
+- fails `make final-timing` (and `make compact-final-timing`) where any
+  pin is over its slew limit, in either mode at any corner. The sign-off
+  on this machine holds cell and SRAM pins to their views' limits but does
+  not hold clock pins to the clock-path limit, so this check stands in
+  for it. `make final-timing-damaged`, in `make final` of all three
+  configurations, shows it failing on an extraction whose `clk` root net
+  has four times its capacitance.
+
+The run record of trial-23 gives the cause and the trials. No script or
+patch of an ECO became unused.
+
+Commit 5a156a8 is release 1.8 for the base and the ECO and its candidate
+for the derivative (run trial-23). In a clean clone of it, `make signoff`
+rebuilt all three from the RTL to GDS; the base and the ECO gave
+**SIGNOFF PASS** (29 and 30 checks passed), with every project script passing, and are
+release 1.7's: the new rule moved no leaf of the base, whose balance,
+sign-off figures and drop are those of run trial-22. The derivative's
+whole sign-off had not ended in that run when this was written, so the
+derivative is not signed off at 5a156a8. Its routed DEF is byte-identical
+to that of trial 23d, on which the sign-off's power, clocks, electrical
+and slack checks passed (`signoff run signoff/tcm_decoder_compact.toml
+--only power,clocks,electrical,slack`), and its trunk and floorplan checks
+passed. `make release` and the hand-off were not run on this commit.
+
+The derivative's figures of release 1.8 below are from trial 23d: the
+clock report, the flow's timer, and that partial sign-off run.
+
+| figure | compact 1.4 | compact 1.7 | compact 1.8 | target |
+|---|---|---|---|---|
+| clk mean arrival at ss | 3.072 ns | 2.837 ns | 3.042 ns | at most 3.2 ns |
+| register skew at ss | 0.256 ns | 0.246 ns | 0.192 ns | at most 0.15 ns, missed |
+| port-register skew at ss, both modes | 0.158 ns | 0.129 ns | 0.111 ns | at most 0.10 ns, missed |
+| power, sustained workload | 102.44 mW | 102.44 mW (102.438) | 102.49 mW (102.494) | at most 101.5 mW, missed |
+| hold cells | 62 | 33 | 36 | at most 1,000 |
+| worst setup at ss, sign-off | +0.256 ns | +0.211 ns | +0.214 ns | met |
+| worst hold at ff, sign-off | +0.031 ns | +0.033 ns | +0.032 ns | met |
+| registers' clock slew at tt | 146.6 ps | 149.5 ps | 145.1 ps | at most 150 ps |
+| worst clock-path slew at ss, flow | 0.576 ns | 0.482 ns | 0.364 ns | at most 0.40 ns |
+| trunk on met4/met5 at twice the width | 100.000% | 100.000% | 100.000% | 100% |
+
+Not read for the derivative of release 1.8: cell area, the static drop,
+DRC, LVS, antennas and the other checks of its whole sign-off.
+
+Met: no pin of the derivative is over its slew limit at any corner by
+the flow's timer, and its register skew and port-register skew are below
+release 1.7's and release 1.4's. Its power is 0.06 mW over release 1.7's
+(102.494 against 102.438 mW), and its clock tree takes 7.854 mW against
+7.827 mW.
+
+Open, each in `signoff/pending` with its figure, cause and attempts:
+
+- Every configuration misses the targets of release 1.1 for register
+  skew (0.197 ns in the base and the ECO, 0.192 ns in the
+  derivative), port-register skew (0.117, 0.118 and 0.111 ns) and
+  power (102.02, 102.03 and 102.49 mW against 101.5 mW).
+- The derivative's whole sign-off at 5a156a8 has not been run to its end.
 
 ## Release 1.7
 
@@ -518,7 +596,8 @@ interface specification puts it.
 
 Other targets are `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
 `drt`, `finish`, `gds`, `check`, `check-spares-damaged`, `check-trunk`,
-`density`, `equiv`, `mutant-proofs`, `clock-report`, `clock-picture`,
+`density`, `equiv`, `mutant-proofs`, `final-timing`, `final-timing-damaged`,
+`clock-report`, `clock-picture`,
 `spare-picture`, `ir-ends`, `eco-copy`, `eco-synth`, `eco-final`,
 `eco-check` and `ring-out-timing-base`. `make cts CTS_SCRIPT=cts_star`
 builds the star tree in place of the builder's. `make tree-scan
