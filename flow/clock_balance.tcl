@@ -422,3 +422,70 @@ proc balance_clock {clock} {
     puts $::balance_summary
     return $changed
 }
+
+# SRAM TAP POWER
+# The SRAM clock tree of flow/cts.tcl is built of clkbuf_16 down to the
+# taps beside the SRAM clock pins, and a tap that drives the pins of one
+# SRAM or a pair, some 0.02 pF, spends about 13 uW inside itself at tt
+# against about 6 uW for a clkbuf_8 (the sign-off's power of run
+# trial-23). Where the outline asks for it, each clock buffer on the clock
+# network whose loads are all SRAM pins is tried at the smaller clock
+# buffers whose input pin covers its own, so that its input wire on the
+# trunk is kept, and keeps the smallest at which the slew at the SRAM pins
+# stays within the leaf limit. Its output net, below the trunk, is routed
+# again. The cells above the taps drive trunk nets, which a new size would
+# have routed again: with the two lightest SRAM branches taken to
+# clkbuf_8 as well, the trunk repair left two other branches on met3 (run
+# trial-24). The SRAMs are no sinks of the register balance, and the
+# routed repair that follows times their paths again.
+proc balance_sram_taps {} {
+    set taps {}
+    foreach net [clock_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set macros 1
+        foreach load $loads {
+            if {![[[$load getInst] getMaster] isBlock]} {
+                set macros 0
+                break
+            }
+        }
+        if {$macros} {
+            lappend taps $inst
+        }
+    }
+    set changed {}
+    foreach inst $taps {
+        set master [[$inst getMaster] getName]
+        set here [lsearch -exact $::clock_buffers $master]
+        set old_master [$inst getMaster]
+        set kept $master
+        foreach option [lrange $::clock_buffers 0 [expr {$here - 1}]] {
+            swap_master $inst $option
+            if {[pin_covered $inst $old_master A] && [lindex [balance_load_slew $inst] 0] <= $::balance_leaf_slew} {
+                set kept $option
+                break
+            }
+        }
+        swap_master $inst $kept
+        if {$kept ne $master} {
+            dict set changed $inst $old_master
+        }
+        puts [format "  SRAM tap %s %s, %s: slew %.3f ns at its SRAM pins" [$inst getName] \
+            [string map [list $::cell_prefix ""] $master] \
+            [expr {$kept eq $master ? "kept" : "to [string map [list $::cell_prefix ""] $kept]"}] \
+            [lindex [balance_load_slew $inst] 0]]
+    }
+    puts [format "SRAM taps: %d of %d downsized" [dict size $changed] [llength $taps]]
+    return $changed
+}
