@@ -61,11 +61,7 @@ global_route -start_incremental
 if {$action eq "balance"} {
     source flow/clock_balance.tcl
     set kept_wires 0
-    set resized [balance_clock [lindex $clock_ports 0]]
-    if {$sram_tap_downsize} {
-        set resized [dict merge $resized [balance_sram_taps]]
-    }
-    dict for {inst old_master} $resized {
+    dict for {inst old_master} [balance_clock [lindex $clock_ports 0]] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {

@@ -86,7 +86,6 @@ set arrangements {
         clock_net_load 0.14
         clock_trunk_downsize 0
         clock_root_relay 0
-        sram_tap_downsize 0
     }
     compact {
         utilization 0.545
@@ -102,7 +101,6 @@ set arrangements {
         clock_net_load 0.18
         clock_trunk_downsize 1
         clock_root_relay 1
-        sram_tap_downsize 1
     }
 }
 if {![dict exists $arrangements $outline]} {
@@ -299,11 +297,6 @@ set clock_trunk_downsize [dict get $arrangement clock_trunk_downsize]
 # needs it for the clock-path slew limit. The base, whose worst clock-path
 # slew at ss was within the limit without it, keeps its tree as it is.
 set clock_root_relay [dict get $arrangement clock_root_relay]
-# Whether the routed balance step tries the SRAM clock taps at a smaller
-# size for power (flow/clock_balance.tcl). The derivative needs it
-# for its power, which the root relay had raised by 0.06 mW. The base
-# keeps its SRAM taps as they are.
-set sram_tap_downsize [dict get $arrangement sram_tap_downsize]
 set hold_margin 0.08             ;# ns, hold repair before routing, in the star tree's script alone
 # Hold repair pads with delay cells alone. With plain buffers allowed it
 # strings buf_1 cells, a few tens of ps each, into chains.
