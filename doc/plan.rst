@@ -733,6 +733,12 @@ that face the band.
   halfway toward their centroid: a ring leaf at the foot of the band,
   250 um above its registers in the clock channel, gave them 155 ps of
   clock slew at tt, over the sign-off's 150 ps (run trial-23).
+- The SRAM clock taps stay clkbuf_16, though each drives only some
+  0.02 pF: the trunk nets into the derivative's taps run 700 to 1040 um
+  on met5, and on a clkbuf_8's smaller input gate four of them broke the
+  side-area antenna ratio (4173 against 3872 on met5); the router, given
+  the smaller taps, kept those nets off met4-met5 and short of the trunk
+  rule (run trial-24).
 
 The SRAM branches set the stage length. At ss_100C_1v60, clkbuf_16 gives
 an output transition of about 0.04 + 1.45 ns/pF times its load, so the

@@ -510,6 +510,38 @@ area is standard-cell area without the SRAMs.
      - 0
      - 31,222
      - 306,099
+   * - trial-24, base
+     - f5e17db
+     - release 1.8: ``make signoff`` in a clean clone, SIGNOFF PASS; the
+       routed design of release 1.7
+     - +0.111
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 29,628
+     - 302,170
+   * - trial-24, ECO
+     - f5e17db
+     - release 1.8: SIGNOFF PASS; release 1.7's
+     - +0.111
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 29,628
+     - 302,170
+   * - trial-24, compact
+     - f5e17db
+     - release 1.8: SIGNOFF PASS; the clk root's relay, 3.042 ns, 0.192 ns
+       of skew, 102.49 mW, the routed design of trial 23d
+     - +0.214
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 31,234
+     - 306,293
 
 Records
 -------
@@ -564,13 +596,17 @@ Records
   the root relay and the moves of far leaves (trials 23a to 23d), the
   flow's slew check, and ``make signoff`` at 5a156a8, which passed on
   the base and the ECO.
+- ``trial-24-release.rst``: where the derivative's power went with the
+  relay, the trials of smaller SRAM clock taps (24a to 24f) and why none
+  was kept, and ``make signoff`` of release 1.8 at f5e17db, base, ECO and
+  derivative.
 
 ``signoff.csv`` holds the figures that the sign-off recorded, for
 ``tcm_decoder`` (the base), ``tcm_decoder-eco`` and
-``tcm_decoder_compact``: the base's and the ECO's, which trial-23
-recorded again with the same values as trial-22, and the derivative's of
-trial-22 (release 1.7), since its sign-off in trial-23 had not ended when
-the record was written. The derivative's of trial-21 are in its history
+``tcm_decoder_compact``, all three from trial-24 (release 1.8); the
+base's and the ECO's are those that trial-22 and trial-23 recorded. The
+derivative's of trial-22 (release 1.7) are in its history at commit
+f5e17db. The derivative's of trial-21 are in its history
 at commit 5321e00. Those of trial-19 are in its history at commit 4d98b0b. Those of trial-18, the base's and the
 ECO's from its failing run at 3426d03 with the derivative's of trial-17,
 are in its history at commit df09bd9. The base's and the

@@ -28,16 +28,16 @@ tcm_decoder-eco,synth_cells,24801
 tcm_decoder-eco,timed_endpoints,29675
 tcm_decoder-eco,wire_length_um,1.50659e+06
 tcm_decoder_compact,bench_msteps_per_s,71.26
-tcm_decoder_compact,cell_area_um2,305926
+tcm_decoder_compact,cell_area_um2,306293
 tcm_decoder_compact,core_area_um2,5.7047e+06
 tcm_decoder_compact,die_area_um2,5.84745e+06
 tcm_decoder_compact,excepted_endpoints,871
 tcm_decoder_compact,exceptions,12
-tcm_decoder_compact,hold_slack_ns,0.033403
+tcm_decoder_compact,hold_slack_ns,0.032345
 tcm_decoder_compact,max_delays_ns,61.82
 tcm_decoder_compact,period_ns,12.82
-tcm_decoder_compact,power_mw,102.438
-tcm_decoder_compact,setup_slack_ns,0.210915
+tcm_decoder_compact,power_mw,102.494
+tcm_decoder_compact,setup_slack_ns,0.213643
 tcm_decoder_compact,synth_cells,24801
 tcm_decoder_compact,timed_endpoints,29675
-tcm_decoder_compact,wire_length_um,1.46016e+06
+tcm_decoder_compact,wire_length_um,1.45787e+06

@@ -8,29 +8,23 @@ two output memories. It is one flat block on sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, closed at 78 MHz at the aged slow
 corner.
 
-![Clock tree of the compact derivative of release 1.8 with its macros named, run trial-23](runs/trial-23-compact-clock.png)
+![Clock tree of the compact derivative of release 1.8 with its macros named, run trial-23 (the same picture in run trial-24)](runs/trial-23-compact-clock.png)
 
 ## Release 1.8
 
 Release 1.8 brings the derivative's clock tree within the constraints'
-clock-path slew limit of 0.40 ns at ss_100C_1v60. In release 1.7 four
-pins on the second half of the derivative's `clk` root net were over it,
-at up to 0.482 ns (`clkbuf_leaf_0_clk/A`): each half of the root net ran
-the clock channel's height from the root at its foot before it spread
-across the band. The RTL, the constraints and every sign-off check and
-limit are those of release 1.7. The flow now:
+clock-path slew limit of 0.40 ns at ss_100C_1v60. The RTL, the
+constraints and every sign-off check and limit are those of release 1.7.
+The flow:
 
 - in the derivative alone (`clock_root_relay` in `flow/settings.tcl`),
   has the `clk` root at the foot of the clock channel drive only a relay
   at the foot of the band, which takes the root's loads; the rule on
-  heavy clock nets then splits the relay's net beside it. The worst
-  clock-path pin at ss is 0.364 ns;
+  heavy clock nets then splits the relay's net beside it;
 - in the routed repair, moves a leaf buffer of more than one register
   whose registers read more than the leaf slew limit of 0.23 ns at ss
-  halfway toward them, and routes its nets again. With the relay, a ring
-  leaf 250 um above its registers had read 155 ps at tt, over the
-  sign-off's 150 ps. The rule moved three leaves of the derivative and
-  none of the base;
+  halfway toward them, and routes its nets again. It moves three leaves
+  of the derivative and none of the base;
 - fails `make final-timing` (and `make compact-final-timing`) where any
   pin is over its slew limit, in either mode at any corner. The sign-off
   on this machine holds cell and SRAM pins to their views' limits but does
@@ -39,46 +33,35 @@ limit are those of release 1.7. The flow now:
   configurations, shows it failing on an extraction whose `clk` root net
   has four times its capacitance.
 
-The run record of trial-23 gives the cause and the trials. No script or
-patch of an ECO became unused.
-
-Commit 5a156a8 is release 1.8 for the base and the ECO and its candidate
-for the derivative (run trial-23). In a clean clone of it, `make signoff`
-rebuilt all three from the RTL to GDS; the base and the ECO gave
-**SIGNOFF PASS** (29 and 30 checks passed), with every project script passing, and are
-release 1.7's: the new rule moved no leaf of the base, whose balance,
-sign-off figures and drop are those of run trial-22. The derivative's
-whole sign-off had not ended in that run when this was written, so the
-derivative is not signed off at 5a156a8. Its routed DEF is byte-identical
-to that of trial 23d, on which the sign-off's power, clocks, electrical
-and slack checks passed (`signoff run signoff/tcm_decoder_compact.toml
---only power,clocks,electrical,slack`), and its trunk and floorplan checks
-passed. `make release` and the hand-off were not run on this commit.
-
-The derivative's figures of release 1.8 below are from trial 23d: the
-clock report, the flow's timer, and that partial sign-off run.
+Release 1.8 is commit f5e17db (run trial-24), whose flow is that of
+5a156a8. In a clean clone of it, `make signoff` rebuilt the base, the
+ECO and the derivative from the RTL to GDS and gave **SIGNOFF PASS** on
+all three (29, 30 and 29 checks passed), and every project script passed.
+The base and the ECO are release 1.7's: the rule on far leaves moves no
+leaf of the base, whose routed design, sign-off figures and drop are
+those of release 1.7. `make release` and the hand-off views were not run on this commit. No script or patch of an ECO became
+unused.
 
 | figure | compact 1.4 | compact 1.7 | compact 1.8 | target |
 |---|---|---|---|---|
 | clk mean arrival at ss | 3.072 ns | 2.837 ns | 3.042 ns | at most 3.2 ns |
 | register skew at ss | 0.256 ns | 0.246 ns | 0.192 ns | at most 0.15 ns, missed |
 | port-register skew at ss, both modes | 0.158 ns | 0.129 ns | 0.111 ns | at most 0.10 ns, missed |
-| power, sustained workload | 102.44 mW | 102.44 mW (102.438) | 102.49 mW (102.494) | at most 101.5 mW, missed |
+| power, sustained workload | 102.44 mW (102.442) | 102.44 mW (102.438) | 102.49 mW (102.494) | at most 101.5 mW, missed |
 | hold cells | 62 | 33 | 36 | at most 1,000 |
+| cell area | 308,045 um2 | 305,926 um2 | 306,293 um2 | at most 310,759 um2 |
 | worst setup at ss, sign-off | +0.256 ns | +0.211 ns | +0.214 ns | met |
 | worst hold at ff, sign-off | +0.031 ns | +0.033 ns | +0.032 ns | met |
 | registers' clock slew at tt | 146.6 ps | 149.5 ps | 145.1 ps | at most 150 ps |
 | worst clock-path slew at ss, flow | 0.576 ns | 0.482 ns | 0.364 ns | at most 0.40 ns |
+| static IR drop fed from the strap ends | 0.306% | 0.310% | 0.300% (5.238 and 5.396 mV) | 3% per rail |
 | trunk on met4/met5 at twice the width | 100.000% | 100.000% | 100.000% | 100% |
 
-Not read for the derivative of release 1.8: cell area, the static drop,
-DRC, LVS, antennas and the other checks of its whole sign-off.
-
-Met: no pin of the derivative is over its slew limit at any corner by
-the flow's timer, and its register skew and port-register skew are below
-release 1.7's and release 1.4's. Its power is 0.06 mW over release 1.7's
-(102.494 against 102.438 mW), and its clock tree takes 7.854 mW against
-7.827 mW.
+The derivative's figures of release 1.8 are from the sign-off record
+and the clock report of run trial-24; its routed design is
+byte-identical to that of trial 23d of run trial-23. Its slowest
+clock-path pin at ss is `clkbuf_leaf_0_clk/A`, on the second half of the
+relay's net.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
@@ -86,7 +69,14 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   skew (0.197 ns in the base and the ECO, 0.192 ns in the
   derivative), port-register skew (0.117, 0.118 and 0.111 ns) and
   power (102.02, 102.03 and 102.49 mW against 101.5 mW).
-- The derivative's whole sign-off at 5a156a8 has not been run to its end.
+- The derivative's power is 0.056 mW over release 1.7's 102.438 mW and
+  0.052 mW over release 1.4's 102.442 mW, the figures at which its miss
+  was listed; with the relay its tree takes 7.854 mW against 7.827 mW.
+  Smaller SRAM clock taps saved up to 0.2 mW but broke the trunk rule or,
+  held to it, the antenna rule on the long nets into them (run record of
+  trial-24).
+- `make release` and the hand-off views of release 1.8 have not been
+  run; the derivative's hand-off views are release 1.7's.
 
 ## Release 1.7
 
@@ -493,9 +483,9 @@ Open, each written up in the run records and the integration notes:
 ## Targets and results
 
 Figures of the base of release 1.7 in run trial-21, whose sign-off
-figures run trial-22 recorded again from release 1.7's commit; where the
-ECO differs, its figure follows. The derivative's are in the table of
-release 1.7 above.
+figures runs trial-22 and trial-24 recorded again from the commits of
+releases 1.7 and 1.8; where the ECO differs, its figure follows. The
+derivative's are in the table of release 1.8 above.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -565,7 +555,9 @@ minutes in run trial-19 and 139 minutes in run trial-21, each with
 runs took 44, 42 and 36 minutes and 36, 35 and 34 minutes. On the
 machine of run trial-22 it took 82 minutes with `LAYOUT_THREADS=12` and
 `SIGNOFF_CORES=12`, the three sign-off runs ending with their DRC after
-22, 22 and 18 minutes, and `make release` 77 minutes after it.
+22, 22 and 18 minutes, and `make release` 77 minutes after it. In run trial-24 it took 138 minutes with the same settings and the
+derivative's layout built beside it, its three DRC runs taking 42, 39
+and 33 minutes.
 
 It then builds the derivative (`make compact-signoff`): its layout, the
 same checks, `ring_out` timing, its sign-off and `make ir-ends`, with its
